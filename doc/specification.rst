@@ -1,0 +1,175 @@
+BRANDER-SEM specification
+=========================
+
+BRANDER-SEM merges the strip energies of a 32-by-32-strip double-sided silicon strip detector. It shapes 128 ADC channels (64 strips, each read in a high-gain and a low-gain range), triggers on each pulse and samples its flat top, calibrates the amplitude to keV, clusters adjacent strips, pairs front clusters with back clusters by energy, and buffers the paired events with time stamps for the readout serializer. It is one flat hard macro in IHP SG13G2, closed at 125 MHz (8.0 ns) at the slow corner (1.08 V, 125 C), with eleven SRAM macros.
+
+What is seen at the ports and registers, with every number that verification needs, is in the interface description (BRANDER-SEM interface). This page describes how the block produces it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - job
+     - memory
+   * - ``sample_input``
+     - 1
+     - registers the sample bus, slot and ``time_sync`` at the south edge, with one slot copy for each lane
+     -
+   * - ``shaper_lane``
+     - 8
+     - histories, cascaded differences, pole-zero multiply, accumulators, trigger, flat-top sample, range select, hit FIFO, the lane's registers
+     - ``history_ram``
+   * - ``hit_arbiter``
+     - 1
+     - round robin over the lane FIFOs
+     -
+   * - ``calibrator``
+     - 1
+     - gain, offset, rounding and clamp; owns ``cal_ram`` and its register access
+     - ``cal_ram``
+   * - ``time_counter``
+     - 1
+     - 48-bit cycle counter, zeroed by ``time_sync``
+     -
+   * - ``window_collector``
+     - 1
+     - strip table, window open and close
+     -
+   * - ``cluster_builder``
+     - 2
+     - runs of adjacent strips, sums, fractions' operands, bounds
+     -
+   * - ``cluster_sorter``
+     - 2
+     - rank sort of 16 clusters a side
+     -
+   * - ``match_matrix``
+     - 1
+     - CLUSTERS x CLUSTERS compatibility
+     -
+   * - ``pair_assigner``
+     - 1
+     - greedy assignment, fractions, pair words
+     -
+   * - ``event_buffer``
+     - 1
+     - record writer, two memories, reader, stream output
+     - 2 x ``event_ram``
+   * - ``reg_port``
+     - 1
+     - four-phase handshake in ``cfg_clk``
+     -
+   * - ``reg_bridge``
+     - 1
+     - request and acknowledge synchronizers in ``core_clk``, global registers, status counters, read multiplexer
+     -
+   * - wrappers
+     -
+     - ``clock_gate``, ``sync_cell``, ``reset_sync``, ``history_ram``, ``cal_ram``, ``event_ram``
+     -
+
+The sizing parameter ``CLUSTERS`` (clusters kept a side) is 16 in this design. The sorters rank all 16 possible clusters of a side at any value of ``CLUSTERS``.
+
+Internal register bus
+---------------------
+
+``reg_bridge`` performs each register access in the core domain on one internal bus, which every unit that owns registers decodes for itself: ``cfg_write`` and ``cfg_read`` (one-cycle strobes), ``cfg_addr[11:0]`` and ``cfg_wdata[31:0]``. A unit answers a read with its data on its own ``*_rdata[31:0]`` exactly three cycles after the ``cfg_read`` strobe, and with zero otherwise; ``reg_bridge`` ORs the answers. The lanes own their ``SHAPE``, ``POLE_ZERO``, ``SCALE`` and ``THRESHOLD`` registers, the calibrator owns ``cal_ram`` and ``CAL_BANK``, and ``reg_bridge`` holds the rest. The bus is registered once on the way to each lane so that the eight lane copies can be placed by their lanes.
+
+Shaper lane
+-----------
+
+A lane runs one channel a cycle in a 16-stage loop. The channel state (p, s, the restart count m, the threshold state and, for the low-gain channel of a strip, the strip's trigger state, delay count and saturation flag) travels with the channel through the pipeline, so the state of a channel is back at the loop entry exactly 16 cycles later. No stage inside the loop stalls. The pole-zero product (b, 16 bits signed, by M, 12 bits unsigned, a 28-bit product) and the 32-bit accumulations are split over stages so that no stage exceeds 85% of the period after routing.
+
+The history SRAM (512 x 32, port A read, port B write) holds the last 32 raw samples x and the last 32 first differences a of every strip, both channels of a strip in one word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - content
+   * - 0 to 255
+     - x of strip j at sample n in word 32 j + (n mod 32): high gain in bits 13 to 0, low gain in bits 29 to 16
+   * - 256 to 511
+     - a of strip j at sample n in word 256 + 32 j + (n mod 32): high gain in bits 15 to 0, low gain in bits 31 to 16
+
+Each strip needs two reads (x[n-R] and a[n-R-F]) and two writes (x[n] and a[n]) every 16 cycles, which is one read and one write a cycle on each port. The macro has no read-write conflict handling, and R + F = 32 reads the entry that the same sample period replaces, so every entry is read in an earlier cycle than the write that replaces it. The warm-up masks read values from before a restart (the interface's m >= R and m >= R+F rules), so no stale history or random power-up content reaches p or s, and the SRAMs need no clearing pass.
+
+Trigger state lives with the strip's low-gain channel: the high-gain channel's result (its rise flag, s and saturation) is passed on one cycle to the low-gain channel of the same strip, which updates the strip's state and makes the hit. The hit enters the lane's 4-entry FIFO exactly 20 cycles after the low-gain sample was taken at the pins; the lane pads its pipeline to that number.
+
+Calibration
+-----------
+
+The arbiter's grant clocks the ``cal_ram`` read at edge g. The data out is taken by a register at the macro's pin row at g+1, the 16 x 18 product takes two stages, rounding and offset one, the clamp one, and the collector writes its strip table at g+6. A register-port access to ``cal_ram`` takes the memory for one cycle, and the arbiter grants nothing at that edge. Reads by the register port return the word three cycles after the strobe, as on the internal bus.
+
+Window collector and pairing pipeline
+-------------------------------------
+
+The collector holds 64 entries of energy and valid. At close the table is captured into the pairing pipeline, which is a fixed-length pipeline that never stalls, and the collector starts the next window at once. Closes are at least 16 cycles apart, so the pipeline accepts one window every 16 cycles.
+
+.. list-table:: Latency from close (e_c) to commit
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - capture the strip table
+     - 1
+   * - cluster runs, sums and bounds
+     - 3
+   * - rank sort
+     - 3
+   * - match matrix
+     - 1
+   * - assignment, one front a cycle
+     - 16
+   * - fractions and the last pair write
+     - 4
+   * - commit
+     - 1
+   * - padding to the fixed latency
+     - 3
+   * - total, L
+     - 32
+
+The assigner takes front clusters in sorted order, one a cycle, and gives each the first compatible, still unused back cluster in sorted order (a priority encoder over the front row masked by the used set). Pair k is written in a fixed slot, and the commit follows the last slot whether it was used or not, so L does not depend on the pair count. The RTL carries an assertion that every record commits exactly L cycles after its close.
+
+Event buffer
+------------
+
+Each ``event_ram`` is a circular buffer of 512 words with a write and a read pointer. The writer reserves 1 + ``CLUSTERS`` words at close, writes pair words in their slots, writes the header (with the final pair count) last, and commits by moving the memory's committed pointer at e_c + L. The reader alternates between the memories in window order, reads only committed words, and waits in any cycle in which the writer uses its memory. Read data is taken by a register at the macro's pin row, then by the output register, which gives D = 4 from commit to the header's transfer.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks everything but the register port's handshake in ``cfg_clk``. Clock gates (``clock_gate``, with their test enable on ``scan_en``) gate register groups that load rarely: configuration registers and thresholds, the strip table, the pairing pipeline when no window is in it, and the event buffer when idle. The lanes run every cycle and are not gated.
+
+The crossings are the port's request and acknowledge (two-flop ``sync_cell`` synchronizers), the captured address, data and direction (held stable while the request is up, qualified by the synchronized request), the read data (held stable while the core's acknowledge is up, qualified by the synchronized acknowledge), and the resets. The core reset is brought into the ``cfg_clk`` domain by a ``reset_sync`` (asserted at once, released after two ``cfg_clk`` edges); while the port sees it, ``reg_ack`` cannot rise and the acknowledge synchronizer is held clear.
+
+Register port handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_port`` has four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - leaves when
+     - action
+   * - idle
+     - ``reg_req`` high, core acknowledge (synchronized) low, core reset not seen
+     - capture address, data and direction; raise the core request
+   * - wait
+     - core acknowledge (synchronized) high and core reset not seen
+     - capture read data; raise ``reg_ack``; drop the core request
+   * - acknowledged
+     - ``reg_req`` low and core acknowledge (synchronized) low
+     - drop ``reg_ack``
+   * - (back to idle)
+     -
+     -
+
+The captured address, data and direction have no reset and load only in idle, so neither reset can change them while the core uses them. The core request and ``reg_ack`` are cleared by ``cfg_rst_n`` alone. ``reg_bridge`` performs an access once for each rising edge of the synchronized request, raises its acknowledge with the read data held, and drops it when the request falls. A core reset clears the core side, which then serves a request that is still up after the reset as a new one.
