@@ -1,0 +1,34 @@
+module sample_input (
+  input  logic         clk,
+  input  logic [111:0] sample_data,
+  input  logic [3:0]   sample_slot,
+  input  logic         time_sync,
+  output logic [111:0] lane_sample,
+  output logic [31:0]  lane_slot,
+  output logic         sync_q
+);
+
+  // These registers have no reset, so that the samples and time_sync at the
+  // second edge after the core reset are taken while the units behind are
+  // still held.
+  logic [111:0] sample_q;
+  logic [31:0]  slot_q;
+  logic         sync_reg_q;
+
+  always_ff @(posedge clk) begin
+    sample_q   <= sample_data;
+    sync_reg_q <= time_sync;
+  end
+
+  // one slot copy for each lane
+  for (genvar lane = 0; lane < 8; lane++) begin : slot_copy
+    always_ff @(posedge clk) begin
+      slot_q[4*lane +: 4] <= sample_slot;
+    end
+  end
+
+  assign lane_sample = sample_q;
+  assign lane_slot   = slot_q;
+  assign sync_q      = sync_reg_q;
+
+endmodule
