@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR1
+     - The warm-up wrote real first differences while holding p at zero, so p was released short of the stored values' sum and s drifted by that amount every sample, wrapping 2^32 within about 29 ms.
+     - serious
+     - Each channel restarts from a zero history: reads of x and a from before the restart are masked to zero by the channel's restart count, p and s start at zero, and triggers are blocked for 64 samples. The output is then an exact FIR of the last 2R+F samples.
+     - model self-test of the FIR property; ``warmup_tail``; ``resets`` (core reset mid-run, then quiet baseline with no trigger)
+   * - DR2
+     - With R = 16 and M = 390 a 1,000 keV pulse gives s = 6,256,000, and the Q2.14 gain needed (1.6e-4) is 2.6 LSB, so calibrated energies are off by up to 24%.
+     - serious
+     - A shift k for each range: amplitude = s >>> k, rounded half up, clamped to 0 and 18 bits.
+     - ``range`` (energies across R, M and k, full scale)
+   * - DR3
+     - With the stream stopped and uneven windows, a dropped window let the next record go to the memory of the window before it, so records left out of order or the reader waited for ever.
+     - serious
+     - The alternation moves only when a window is accepted; the reader alternates in window order.
+     - ``backpressure`` (drops with uneven pair counts, order and window-dropped flag)
+   * - DR4
+     - A write acknowledged in the core just before a core reset could raise ``reg_ack`` inside the reset for a write the reset undid, and read data could change under a high ``reg_ack``.
+     - serious
+     - The core reset is brought into ``cfg_clk``; while it is seen, ``reg_ack`` cannot rise and the acknowledge synchronizer is held clear. The request is served after the reset. Read data is held in a ``cfg_clk`` register before ``reg_ack`` rises.
+     - ``resets`` (core reset at each offset around a write and a read, access in the first cycle after each reset)
+   * - DR5
+     - Four history RAMs and a 100 um corridor need 2,842 um, and the core width sqrt(1.6 x area / 0.66) leaves 94 um at 2.0 mm2 of cells and no room at a smaller CLUSTERS.
+     - serious
+     - The fit condition (core about 2,950 um wide) is checked from the measured area, with three RAMs to a row as the fallback, before the outline is frozen.
+     - floorplan run in ``runs/`` (width, arrangement, overflow)
+   * - DR6
+     - The lanes' flip-flops alone take 0.71 mm2; a 520 um lane band would be 73% full before tree and repair.
+     - serious
+     - Lane band about 680 um and back end about 715 um, set again from the measured placement.
+     - floorplan run in ``runs/`` (band density, congestion map)
+   * - DR7
+     - A history RAM read at the slow corner takes 7.29 ns with derate and setup, 91% of the period, and the plan had exempted SRAM stages from the 85% rule.
+     - moderate
+     - SRAM stages count. SRAM clock pins lead the registers around them by at least 0.83 ns (about 1.0 ns planned), which also covers the 1.03 ns input hold.
+     - clock-tree and routed runs, stage script
+   * - DR8
+     - Cluster sums saturated at 20 bits before sorting: clusters of 1,100,000 and 1,600,000 keV tied and a 500,000 keV mismatch passed; fractions were wrong or wrapped to 0.
+     - moderate
+     - 25-bit sums through sort, bounds, matrix and fraction; only the pair word saturates, with a flag; the fraction is clamped to 63 and 0 for a single strip or zero sum.
+     - ``clusters``; model self-tests
+   * - DR9
+     - A 14-bit operand for b = a[n] - a[n-R-F] wraps a 10,000-code pulse to -6,384.
+     - moderate
+     - 16-bit signed b times 12-bit M.
+     - ``range`` (full-scale pulses in both ranges)
+   * - DR10
+     - An 8-entry sorter fed in strip order drops the two largest of ten clusters.
+     - moderate
+     - Each sorter ranks all 16 possible clusters and keeps the first CLUSTERS. With CLUSTERS = 16 no window overflows.
+     - ``clusters`` (16 clusters a side, no overflow flag)
+   * - DR11
+     - The fanout limit of 8 on clock, scan enable and reset nets adds about 10,000 cells at 25,000 flip-flops, against 4,000 allowed, so an outline from synthesized area reaches 72% utilization.
+     - moderate
+     - About 16,000 cells allowed after placement; the outline is set from a trial run's area after the tree and repair.
+     - cell counts at each stage in ``runs/``
+   * - DR12
+     - Windows every 16 cycles with 16 pairs and an always-ready stream: the reader yields to the writer, and windows are accepted only every 24 to 27 cycles.
+     - moderate
+     - The sustained limit is 14 pairs a window at W = 16; fuller windows are buffered and dropped whole when the buffer is full.
+     - ``workload`` (interval figure); ``backpressure`` (drop rule)
+   * - R1
+     - With R = 16, F = 16 and M = 400, a shaping write during a 5,000-count tail left s offset by 32 x (-80,000) after the tail decayed (the channel rested at -399 counts) until the next warm-up, because the x history was kept while a was zeroed.
+     - serious
+     - Same fix as DR1: x and a reads from before the restart are masked, so no history from before a restart reaches p or s.
+     - model self-test of the FIR property; ``warmup_tail``
+   * - R2
+     - A small amplitude with a negative offset gave -2, kept in 20 bits as 1,048,574 keV, which sorted first; a large amplitude with a gain near 4 wrapped to a small energy.
+     - serious
+     - The calibrator clamps the rounded energy to 0 through 1,048,575 before the strip table.
+     - ``clamp`` (both limits)
+   * - R3
+     - A cfg reset during a crossing write cleared the captured address and data while the core synchronizer still showed the request, so the core could write a mixed value to another register.
+     - serious
+     - The captured address, data and direction have no reset and load only in idle with the core acknowledge low; only the handshake state is reset.
+     - ``resets`` (cfg reset at many offsets around a write; no other register changes)
+   * - R4
+     - A short core reset while ``reg_ack`` was high forced it low; the block then served the old access again and its acknowledge was taken for the master's next write.
+     - serious
+     - The core reset only stops ``reg_ack`` from rising. An acknowledge already high stays, with its data, until ``reg_req`` falls, and the core request is dropped when ``reg_ack`` rises, so the old access is not served again.
+     - ``resets`` (reg_req held after reg_ack across a core reset, next access with its own data)
