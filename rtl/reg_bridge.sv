@@ -138,11 +138,22 @@ module reg_bridge (
 
   assign config_select = cfg_addr >= ADDR_WINDOW && cfg_addr <= ADDR_SAT_CODE;
 
-  // The gate also opens during reset. A simulation that starts in reset sees
-  // no falling edge on rst_n, so the reset values load only at a clock edge.
+  // The gate also opens in the cycle after a reset edge. A simulation that
+  // starts in reset sees no falling edge on rst_n, so these flops take their
+  // reset values only at a clock edge.
+  logic reset_seen_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end else begin
+      reset_seen_q <= 1'b0;
+    end
+  end
+
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      ((cfg_write && config_select) || !rst_n),
+    .enable      ((cfg_write && config_select) || reset_seen_q),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );

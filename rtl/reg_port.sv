@@ -32,7 +32,9 @@ module reg_port (
   logic [31:0] wdata_q;
   logic [31:0] rdata_q;
 
-  // acknowledge synchronizer, held clear while the core is in reset
+  // acknowledge synchronizer
+  // It is cleared by the core reset alone. A cfg reset leaves it running, so
+  // the first access after that reset waits until the core has finished.
   sync_cell u_ack_sync (
     .clk   (clk),
     .rst_n (core_rst_cfg_n),
@@ -62,8 +64,8 @@ module reg_port (
   assign reg_ack  = state_q[1];
 
   // captured access
-  // These have no reset on purpose: a reset of either domain must never
-  // change what the core is using, and they load only while the core is idle.
+  // No reset here, so that neither reset can change what the core is using.
+  // They load only while the core is idle.
   always_ff @(posedge clk) begin
     if (start) begin
       write_q <= reg_write;
