@@ -1,5 +1,5 @@
 // sorted_index[4k+3:4k] is the slot of the cluster at position k, largest sum
-// first; loaded at e_c+6
+// first; loaded at e_c+6 and held until the next window
 module cluster_sorter #(
   parameter int CLUSTERS = 16
 ) (
@@ -11,8 +11,118 @@ module cluster_sorter #(
   input  logic [399:0]          cluster_sum,
   output logic                  sort_valid,
   output logic [CLUSTERS*4-1:0] sorted_index,
-  output logic [CLUSTERS-1:0]   sorted_present,
   output logic                  overflow
 );
+
+  logic [15:0][24:0] sum;
+  logic [15:0][25:0] key;
+  logic [15:0][15:0] beats;
+  logic [15:0][3:0]  rank;
+  logic [CLUSTERS-1:0][3:0] index_next;
+  logic              overflow_next;
+
+  logic [2:0]        valid_q;
+  logic [15:0][15:0] beats_q;
+  logic [15:0][3:0]  rank_q;
+  logic [CLUSTERS-1:0][3:0] index_q;
+  logic              overflow_q;
+
+  logic compare_clk;
+  logic rank_clk;
+  logic select_clk;
+
+  assign sum = cluster_sum;
+
+  // Empty slots sort below every cluster, and equal keys go to the lower
+  // slot, so the ranks are always a permutation of 0 to 15.
+  always_comb begin
+    beats = '0;
+    for (int i = 0; i < 16; i++) begin
+      key[i] = {cluster_present[i], sum[i]};
+    end
+    for (int i = 0; i < 16; i++) begin
+      for (int j = i + 1; j < 16; j++) begin
+        beats[i][j] = key[i] >= key[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[1:0], cluster_valid};
+    end
+  end
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (cluster_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    beats_q <= beats;
+  end
+
+  // rank = number of clusters that beat this one
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      rank[j] = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (i < j) begin
+          rank[j] = rank[j] + 4'(beats_q[i][j]);
+        end else if (i > j) begin
+          rank[j] = rank[j] + 4'(!beats_q[j][i]);
+        end
+      end
+    end
+  end
+
+  clock_gate u_rank_gate (
+    .clk         (clk),
+    .enable      (valid_q[0]),
+    .test_enable (scan_en),
+    .gated_clk   (rank_clk)
+  );
+
+  always_ff @(posedge rank_clk) begin
+    rank_q <= rank;
+  end
+
+  // position k takes the slot whose rank is k
+  always_comb begin
+    index_next    = '0;
+    overflow_next = 1'b0;
+    for (int k = 0; k < CLUSTERS; k++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (rank_q[j] == 4'(k)) begin
+          index_next[k] = index_next[k] | 4'(j);
+        end
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      if (32'(rank_q[j]) >= CLUSTERS && cluster_present[j]) begin
+        overflow_next = 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (valid_q[1]),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    index_q    <= index_next;
+    overflow_q <= overflow_next;
+  end
+
+  assign sort_valid   = valid_q[2];
+  assign sorted_index = index_q;
+  assign overflow     = overflow_q;
 
 endmodule

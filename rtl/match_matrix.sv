@@ -1,23 +1,106 @@
-// compatible[CLUSTERS*k + m] pairs front position k with back position m;
-// loaded at e_c+7
+// The test runs on the builders' slots at e_c+5, beside the sort, and the
+// result is put into sorted order at e_c+7: compatible[CLUSTERS*k + m]
+// pairs front position k with back position m, held until the next window.
 module match_matrix #(
   parameter int CLUSTERS = 16
 ) (
-  input  logic                           clk,
-  input  logic                           rst_n,
-  input  logic                           scan_en,
-  input  logic                           bound_valid,
-  input  logic [15:0]                    front_present,
-  input  logic [399:0]                   front_sum,
-  input  logic [399:0]                   front_low,
-  input  logic [15:0]                    back_present,
-  input  logic [399:0]                   back_sum,
-  input  logic [399:0]                   back_low,
-  input  logic                           sort_valid,
-  input  logic [CLUSTERS*4-1:0]          front_index,
-  input  logic [CLUSTERS*4-1:0]          back_index,
-  output logic                           matrix_valid,
-  output logic [CLUSTERS*CLUSTERS-1:0]   compatible
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+  input  logic                         bound_valid,
+  input  logic [15:0]                  front_present,
+  input  logic [399:0]                 front_sum,
+  input  logic [399:0]                 front_low,
+  input  logic [15:0]                  back_present,
+  input  logic [399:0]                 back_sum,
+  input  logic [399:0]                 back_low,
+  input  logic                         sort_valid,
+  input  logic [CLUSTERS*4-1:0]        front_index,
+  input  logic [CLUSTERS*4-1:0]        back_index,
+  output logic                         matrix_valid,
+  output logic [CLUSTERS*CLUSTERS-1:0] compatible
 );
+
+  logic [15:0][24:0] front_sum_slot;
+  logic [15:0][24:0] front_low_slot;
+  logic [15:0][24:0] back_sum_slot;
+  logic [15:0][24:0] back_low_slot;
+  logic [CLUSTERS-1:0][3:0] front_position;
+  logic [CLUSTERS-1:0][3:0] back_position;
+
+  logic [15:0][15:0] test;
+  logic [CLUSTERS-1:0][15:0] front_row;
+  logic [CLUSTERS-1:0][CLUSTERS-1:0] sorted;
+
+  logic [15:0][15:0] test_q;
+  logic [CLUSTERS-1:0][CLUSTERS-1:0] sorted_q;
+  logic matrix_valid_q;
+
+  logic test_clk;
+  logic sorted_clk;
+
+  assign front_sum_slot = front_sum;
+  assign front_low_slot = front_low;
+  assign back_sum_slot  = back_sum;
+  assign back_low_slot  = back_low;
+  assign front_position = front_index;
+  assign back_position  = back_index;
+
+  // |Ef - Eb| <= A + max(Ef >> S, Eb >> S) holds exactly when each sum is
+  // at least the other cluster's lower bound.
+  always_comb begin
+    for (int f = 0; f < 16; f++) begin
+      for (int b = 0; b < 16; b++) begin
+        test[f][b] = front_present[f] && back_present[b]
+                  && (front_low_slot[f] <= back_sum_slot[b])
+                  && (back_low_slot[b] <= front_sum_slot[f]);
+      end
+    end
+  end
+
+  clock_gate u_test_gate (
+    .clk         (clk),
+    .enable      (bound_valid),
+    .test_enable (scan_en),
+    .gated_clk   (test_clk)
+  );
+
+  always_ff @(posedge test_clk) begin
+    test_q <= test;
+  end
+
+  // rows, then columns, into sorted order
+  always_comb begin
+    for (int k = 0; k < CLUSTERS; k++) begin
+      front_row[k] = test_q[front_position[k]];
+    end
+    for (int k = 0; k < CLUSTERS; k++) begin
+      for (int m = 0; m < CLUSTERS; m++) begin
+        sorted[k][m] = front_row[k][back_position[m]];
+      end
+    end
+  end
+
+  clock_gate u_sorted_gate (
+    .clk         (clk),
+    .enable      (sort_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sorted_clk)
+  );
+
+  always_ff @(posedge sorted_clk) begin
+    sorted_q <= sorted;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_valid_q <= 1'b0;
+    end else begin
+      matrix_valid_q <= sort_valid;
+    end
+  end
+
+  assign matrix_valid = matrix_valid_q;
+  assign compatible   = sorted_q;
 
 endmodule
