@@ -1,0 +1,629 @@
+import argparse
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+from pathlib import Path
+
+CHANNELS = 128
+LANES = 8
+SLOTS = 16
+STRIPS_PER_LANE = 8
+STRIPS_PER_SIDE = 32
+CLUSTERS = 16
+FIFO_DEPTH = 4
+HISTORY = 32
+WARMUP_SAMPLES = 64
+HIT_DELAY = 20
+CALIBRATION_DELAY = 6
+LATENCY = 32
+STREAM_DELAY = 4
+EVENT_RAM_WORDS = 512
+RECORD_WORDS = 1 + CLUSTERS
+
+AMPLITUDE_MAX = (1 << 18) - 1
+ENERGY_MAX = (1 << 20) - 1
+THRESHOLD_MAX = (1 << 18) - 1
+SAMPLE_MAX = (1 << 14) - 1
+MASK32 = (1 << 32) - 1
+MASK48 = (1 << 48) - 1
+
+# lanes start this many sample periods before period 0, so m >= 64 there
+PRE_ROLL = 128
+
+HIGH = 0
+LOW = 1
+FRONT = 0
+BACK = 1
+
+
+def signed32(value):
+    value &= MASK32
+    return value - (1 << 32) if value & (1 << 31) else value
+
+
+def channel_number(lane, strip_in_lane, gain_range):
+    return SLOTS * lane + 2 * strip_in_lane + gain_range
+
+
+def lane_of_strip(side, strip):
+    return 4 * side + strip // STRIPS_PER_LANE, strip % STRIPS_PER_LANE
+
+
+# registers
+
+@dataclass
+class LaneRegisters:
+    rise: int = 16
+    flat: int = 8
+    delay: int = 16
+    pole_zero: list = field(default_factory=lambda: [0, 0])
+    scale: list = field(default_factory=lambda: [0, 0])
+
+
+class Registers:
+    def __init__(self):
+        self.window = 64
+        self.match_a = 0
+        self.match_s = 0
+        self.sat_code = SAMPLE_MAX
+        self.cal_bank = 0
+        self.lanes = [LaneRegisters() for _ in range(LANES)]
+        self.thresholds = [THRESHOLD_MAX] * CHANNELS
+        self.calibration = [[None] * CHANNELS for _ in range(2)]
+
+    def write(self, address, data):
+        if address == 0x002:
+            self.window = max(data & 0x3FF, 16)
+        elif address == 0x003:
+            self.match_a = data & 0x1FFFFFF
+        elif address == 0x004:
+            self.match_s = data & 0x1F
+        elif address == 0x005:
+            self.sat_code = data & SAMPLE_MAX
+        elif address == 0x006:
+            self.cal_bank = data & 1
+        elif 0x100 <= address < 0x200:
+            self.write_lane((address - 0x100) >> 5, address & 0x1F, data)
+        elif 0x800 <= address < 0x900:
+            self.calibration[(address >> 7) & 1][address & 0x7F] = data & MASK32
+
+    def write_lane(self, lane, offset, data):
+        registers = self.lanes[lane]
+        if offset == 0:
+            rise = min(max(data & 0x3F, 1), 32)
+            registers.rise = rise
+            registers.flat = min((data >> 8) & 0x1F, 32 - rise)
+            registers.delay = (data >> 16) & 0x3F
+        elif offset == 1:
+            registers.pole_zero = [data & 0xFFF, (data >> 16) & 0xFFF]
+        elif offset == 2:
+            registers.scale = [data & 0x1F, (data >> 8) & 0x1F]
+        elif offset >= 0x10:
+            self.thresholds[SLOTS * lane + offset - 0x10] = data & THRESHOLD_MAX
+
+    @classmethod
+    def from_writes(cls, writes):
+        registers = cls()
+        for address, data in writes:
+            registers.write(address, data)
+        return registers
+
+
+# shaping
+
+class ChannelShaper:
+    def __init__(self, x_history=None, a_history=None, p=0, s=0):
+        self.x_history = list(x_history) if x_history else [0] * HISTORY
+        self.a_history = list(a_history) if a_history else [0] * HISTORY
+        self.samples = 0
+        self.p = p
+        self.s = s
+
+    def restart(self):
+        self.samples = 0
+
+    def step(self, n, x, rise, flat, pole_zero):
+        m = self.samples
+        x_old = self.x_history[(n - rise) % HISTORY] if m >= rise else 0
+        a = x - x_old
+        a_old = self.a_history[(n - rise - flat) % HISTORY] if m >= rise + flat else 0
+        b = a - a_old
+        p = ((self.p if m else 0) + b) & MASK32
+        s = ((self.s if m else 0) + p + pole_zero * b) & MASK32
+
+        # the entry read above is the one replaced when rise + flat is 32
+        self.x_history[n % HISTORY] = x
+        self.a_history[n % HISTORY] = a
+        self.p = p
+        self.s = s
+        self.samples = m + 1
+        return signed32(s)
+
+
+def round_amplitude(s, shift):
+    half = 1 << (shift - 1) if shift else 0
+    return min(max((s + half) >> shift, 0), AMPLITUDE_MAX)
+
+
+@dataclass
+class Hit:
+    lane: int
+    strip_in_lane: int
+    gain_range: int
+    amplitude: int
+    trigger_sample: int
+    sample: int
+    fifo_edge: int
+
+    @property
+    def side(self):
+        return self.lane // 4
+
+    @property
+    def strip(self):
+        return STRIPS_PER_LANE * (self.lane % 4) + self.strip_in_lane
+
+    @property
+    def channel(self):
+        return channel_number(self.lane, self.strip_in_lane, self.gain_range)
+
+
+class StripTrigger:
+    def __init__(self):
+        self.channels = [ChannelShaper(), ChannelShaper()]
+        self.idle = True
+        self.flat_top_sample = 0
+        self.trigger_sample = 0
+        self.saturated = False
+        self.previous_v = [0, 0]
+        self.previous_blocked = True
+
+    def step(self, n, samples, lane_registers, thresholds, sat_code):
+        """Returns (gain range, amplitude, trigger sample) when the flat top is sampled."""
+        blocked = min(shaper.samples for shaper in self.channels) < WARMUP_SAMPLES
+        accumulators = []
+        rises = False
+        for gain_range, shaper in enumerate(self.channels):
+            s = shaper.step(n, samples[gain_range], lane_registers.rise, lane_registers.flat,
+                            lane_registers.pole_zero[gain_range])
+            v = s >> lane_registers.scale[gain_range]
+            threshold = thresholds[gain_range]
+            if v >= threshold and not self.previous_blocked and self.previous_v[gain_range] < threshold:
+                rises = True
+            self.previous_v[gain_range] = v
+            accumulators.append(s)
+        self.previous_blocked = blocked
+
+        if self.idle and rises:
+            self.idle = False
+            self.trigger_sample = n
+            self.flat_top_sample = n + lane_registers.delay
+            self.saturated = False
+        if self.idle:
+            return None
+
+        if samples[HIGH] >= sat_code:
+            self.saturated = True
+        if n < self.flat_top_sample:
+            return None
+        self.idle = True
+        gain_range = LOW if self.saturated else HIGH
+        amplitude = round_amplitude(accumulators[gain_range], lane_registers.scale[gain_range])
+        return gain_range, amplitude, self.trigger_sample
+
+
+def shape_lanes(registers, stimulus, last_period):
+    strips = [[StripTrigger() for _ in range(STRIPS_PER_LANE)] for _ in range(LANES)]
+    hits = []
+    for n in range(-PRE_ROLL, last_period + 1):
+        for lane in range(LANES):
+            lane_registers = registers.lanes[lane]
+            for strip_in_lane, trigger in enumerate(strips[lane]):
+                high = channel_number(lane, strip_in_lane, HIGH)
+                samples = (stimulus.value(high, n), stimulus.value(high + 1, n))
+                thresholds = registers.thresholds[high:high + 2]
+                result = trigger.step(n, samples, lane_registers, thresholds, registers.sat_code)
+                if result is None:
+                    continue
+                gain_range, amplitude, trigger_sample = result
+                if n < 0:
+                    raise ValueError(f"lane {lane} strip {strip_in_lane} triggered before period 0")
+                low_gain_edge = SLOTS * n + 2 * strip_in_lane + 1
+                hits.append(Hit(lane, strip_in_lane, gain_range, amplitude, trigger_sample, n,
+                                low_gain_edge + HIT_DELAY))
+    hits.sort(key=lambda hit: (hit.fifo_edge, hit.lane))
+    return hits
+
+
+# hit fifos and arbiter
+
+@dataclass
+class Drop:
+    edge: int
+    hit: Hit
+    reason: str
+    granted_same_lane: bool = False
+
+
+def arbitrate(hits):
+    """Returns the granted hits as (grant edge, hit) and the hits dropped at full fifos."""
+    writes = {}
+    for hit in hits:
+        writes.setdefault(hit.fifo_edge, []).append(hit)
+    edges = sorted(writes)
+    fifos = [deque() for _ in range(LANES)]
+    last_lane = LANES - 1
+    grants = []
+    drops = []
+    peak = [0] * LANES
+    index = 0
+    edge = edges[0] if edges else 0
+    while index < len(edges) or any(fifos):
+        if not any(fifos) and edge < edges[index]:
+            edge = edges[index]
+
+        # occupancy just before the edge decides both the drop and the grant
+        accepted = []
+        rejected = []
+        if index < len(edges) and edges[index] == edge:
+            for hit in writes[edge]:
+                (rejected if len(fifos[hit.lane]) >= FIFO_DEPTH else accepted).append(hit)
+            index += 1
+
+        granted_lane = None
+        for offset in range(1, LANES + 1):
+            lane = (last_lane + offset) % LANES
+            if fifos[lane]:
+                granted_lane = lane
+                grants.append((edge, fifos[lane].popleft()))
+                last_lane = lane
+                break
+
+        for hit in rejected:
+            drops.append(Drop(edge, hit, "fifo", hit.lane == granted_lane))
+        for hit in accepted:
+            fifos[hit.lane].append(hit)
+            peak[hit.lane] = max(peak[hit.lane], len(fifos[hit.lane]))
+        edge += 1
+    return grants, drops, peak
+
+
+# calibration
+
+def calibrate(word, amplitude):
+    gain = word >> 16
+    offset = word & 0xFFFF
+    if offset & 0x8000:
+        offset -= 0x10000
+    energy = (gain * amplitude + 8192) // 16384 + offset
+    return min(max(energy, 0), ENERGY_MAX)
+
+
+@dataclass
+class Arrival:
+    edge: int
+    hit: Hit
+    energy: int
+
+
+def calibrate_hits(registers, grants):
+    arrivals = []
+    for grant_edge, hit in grants:
+        word = registers.calibration[registers.cal_bank][hit.channel]
+        if word is None:
+            raise ValueError(f"calibration word of channel {hit.channel} was never written")
+        arrivals.append(Arrival(grant_edge + CALIBRATION_DELAY, hit, calibrate(word, hit.amplitude)))
+    return arrivals
+
+
+# windows
+
+@dataclass
+class Window:
+    open_edge: int
+    close_edge: int
+    tables: list = field(default_factory=lambda: [{}, {}])
+    arrivals: list = field(default_factory=list)
+
+    @property
+    def time_stamp(self):
+        return self.open_edge & MASK48
+
+
+def collect_windows(arrivals, window_length):
+    windows = []
+    duplicates = []
+    current = None
+    for arrival in sorted(arrivals, key=lambda item: item.edge):
+        if current is not None and arrival.edge >= current.close_edge:
+            current = None
+        if current is None:
+            current = Window(arrival.edge, arrival.edge + window_length)
+            windows.append(current)
+        table = current.tables[arrival.hit.side]
+        if arrival.hit.strip in table:
+            duplicates.append(Drop(arrival.edge, arrival.hit, "duplicate"))
+            continue
+        table[arrival.hit.strip] = arrival.energy
+        current.arrivals.append(arrival)
+    return windows, duplicates
+
+
+# clusters and pairs
+
+@dataclass(frozen=True)
+class Cluster:
+    total: int
+    lowest: int
+    fraction: int
+
+
+def cluster_fraction(upper, total, strips):
+    if strips < 2 or total == 0:
+        return 0
+    return min(64 * upper // total, 63)
+
+
+def build_clusters(table):
+    clusters = []
+    run = []
+    for strip in range(STRIPS_PER_SIDE + 1):
+        if strip in table:
+            run.append(strip)
+            continue
+        if run:
+            total = sum(table[member] for member in run)
+            clusters.append(Cluster(total, run[0], cluster_fraction(table[run[-1]], total, len(run))))
+            run = []
+    return clusters
+
+
+def sort_clusters(clusters):
+    ranked = sorted(clusters, key=lambda cluster: (-cluster.total, cluster.lowest))
+    return ranked[:CLUSTERS], len(ranked) > CLUSTERS
+
+
+def compatible(front_energy, back_energy, match_a, match_s):
+    bound = match_a + max(front_energy >> match_s, back_energy >> match_s)
+    return abs(front_energy - back_energy) <= bound
+
+
+def assign_pairs(fronts, backs, match_a, match_s):
+    used = set()
+    pairs = []
+    for front in fronts:
+        for index, back in enumerate(backs):
+            if index not in used and compatible(front.total, back.total, match_a, match_s):
+                used.add(index)
+                pairs.append((front, back))
+                break
+    return pairs
+
+
+# record words
+
+def header_word(pair_count, front_overflow, back_overflow, hits_lost, window_dropped, time_stamp):
+    return ((1 << 63) | (pair_count << 58) | (int(front_overflow) << 57) | (int(back_overflow) << 56)
+            | (int(hits_lost) << 55) | (int(window_dropped) << 54) | (time_stamp & MASK48))
+
+
+def pair_word(front, back):
+    saturated = front.total > ENERGY_MAX or back.total > ENERGY_MAX
+    return ((int(saturated) << 62) | (min(front.total, ENERGY_MAX) << 42)
+            | (min(back.total, ENERGY_MAX) << 22) | (front.lowest << 17) | (back.lowest << 12)
+            | (front.fraction << 6) | back.fraction)
+
+
+# event buffer
+
+class EventBuffer:
+    """Two alternating memories drained in window order by a reader that sends one word a cycle.
+
+    The reader here never yields to the writer, so records leave as early as the stream allows.
+    Vector cases keep both memories far from full, where that difference cannot drop a window.
+    """
+
+    def __init__(self):
+        self.records = [[], []]
+        self.turn = 0
+        self.last_transfer = -1
+        self.least_free = EVENT_RAM_WORDS
+
+    def free_words(self, memory, edge):
+        used = 0
+        for commit_edge, last_edge, words in self.records[memory]:
+            if edge < commit_edge:
+                used += RECORD_WORDS
+            elif edge <= last_edge:
+                used += min(words, last_edge - edge + 1)
+        return EVENT_RAM_WORDS - used
+
+    def offer(self, close_edge, words):
+        free = self.free_words(self.turn, close_edge)
+        self.least_free = min(self.least_free, free)
+        if free < RECORD_WORDS:
+            return None
+        commit_edge = close_edge + LATENCY
+        header_edge = max(commit_edge + STREAM_DELAY, self.last_transfer + 1)
+        self.last_transfer = header_edge + len(words) - 1
+        self.records[self.turn].append((commit_edge, self.last_transfer, len(words)))
+        self.turn ^= 1
+        return commit_edge, header_edge
+
+
+@dataclass
+class Record:
+    window: Window
+    words: list
+    commit_edge: int
+    header_edge: int
+    pairs: list
+
+    @property
+    def idle(self):
+        return self.header_edge == self.commit_edge + STREAM_DELAY
+
+
+@dataclass
+class Result:
+    hits: list
+    grants: list
+    arrivals: list
+    windows: list
+    records: list
+    fifo_drops: list
+    duplicates: list
+    fifo_peak: list
+    dropped_windows: int
+    least_free: int
+
+    @property
+    def words(self):
+        return [word for record in self.records for word in record.words]
+
+    def counters(self):
+        return {
+            "FIFO_DROPS": len(self.fifo_drops),
+            "DUPLICATE_HITS": len(self.duplicates),
+            "WINDOWS": len(self.records),
+            "WINDOWS_DROPPED": self.dropped_windows,
+        }
+
+
+def build_records(registers, windows, drops):
+    drop_edges = sorted(drop.edge for drop in drops)
+    buffer = EventBuffer()
+    records = []
+    previous_close = None
+    dropped_since = False
+    dropped_windows = 0
+    for window in windows:
+        clusters = [build_clusters(table) for table in window.tables]
+        (fronts, front_overflow), (backs, back_overflow) = map(sort_clusters, clusters)
+        pairs = assign_pairs(fronts, backs, registers.match_a, registers.match_s)
+        hits_lost = any((previous_close is None or edge > previous_close) and edge <= window.close_edge
+                        for edge in drop_edges)
+        words = [header_word(len(pairs), front_overflow, back_overflow, hits_lost, dropped_since,
+                             window.time_stamp)]
+        words += [pair_word(front, back) for front, back in pairs]
+        accepted = buffer.offer(window.close_edge, words)
+        if accepted is None:
+            dropped_since = True
+            dropped_windows += 1
+            continue
+        records.append(Record(window, words, accepted[0], accepted[1], pairs))
+        previous_close = window.close_edge
+        dropped_since = False
+    return records, dropped_windows, buffer.least_free
+
+
+def simulate(registers, stimulus, extra_periods=2 * HISTORY):
+    hits = shape_lanes(registers, stimulus, stimulus.run_length + extra_periods)
+    grants, fifo_drops, fifo_peak = arbitrate(hits)
+    arrivals = calibrate_hits(registers, grants)
+    windows, duplicates = collect_windows(arrivals, registers.window)
+    records, dropped_windows, least_free = build_records(registers, windows, fifo_drops + duplicates)
+    return Result(hits, grants, arrivals, windows, records, fifo_drops, duplicates, fifo_peak,
+                  dropped_windows, least_free)
+
+
+# vector files
+
+class Stimulus:
+    def __init__(self, run_length, changes):
+        """changes: (period, channel, value) sorted by period, starting with every channel at 0."""
+        self.run_length = run_length
+        self.changes = changes
+        self.traces = [[] for _ in range(CHANNELS)]
+        current = [None] * CHANNELS
+        for period, channel, value in changes:
+            trace = self.traces[channel]
+            while len(trace) < period:
+                trace.append(current[channel])
+            if len(trace) == period:
+                trace.append(value)
+            else:
+                trace[period] = value
+            current[channel] = value
+        for channel, trace in enumerate(self.traces):
+            if not trace:
+                raise ValueError(f"channel {channel} has no value at period 0")
+            while len(trace) <= run_length:
+                trace.append(current[channel])
+
+    def value(self, channel, period):
+        trace = self.traces[channel]
+        return trace[min(max(period, 0), len(trace) - 1)]
+
+    @classmethod
+    def from_traces(cls, traces):
+        run_length = len(traces[0]) - 1
+        changes = [(0, channel, trace[0]) for channel, trace in enumerate(traces)]
+        for period in range(1, run_length + 1):
+            for channel, trace in enumerate(traces):
+                if trace[period] != trace[period - 1] or (period == run_length and channel == CHANNELS - 1):
+                    changes.append((period, channel, trace[period]))
+        return cls(run_length, changes)
+
+
+def read_hex(path, digits):
+    values = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("//")[0].strip()
+        if not line:
+            continue
+        value = int(line, 16)
+        if value == (1 << 4 * digits) - 1:
+            return values
+        values.append(value)
+    raise ValueError(f"{path} has no terminator line")
+
+
+def read_registers(path):
+    return [(value >> 32, value & MASK32) for value in read_hex(path, 11)]
+
+
+def read_stimulus(path):
+    changes = [(value >> 24, (value >> 16) & 0x7F, value & SAMPLE_MAX) for value in read_hex(path, 11)]
+    period, channel, _ = changes[-1]
+    if channel != CHANNELS - 1:
+        raise ValueError("stimulus does not end with channel 7F at the run length")
+    return Stimulus(period, changes)
+
+
+def read_expected(path):
+    return read_hex(path, 16)
+
+
+def run_case(folder):
+    folder = Path(folder)
+    registers = Registers.from_writes(read_registers(folder / "registers.hex"))
+    return simulate(registers, read_stimulus(folder / "stimulus.hex"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reference model of the strip energy merger.")
+    parser.add_argument("case", help="folder with registers.hex and stimulus.hex")
+    parser.add_argument("--check", action="store_true", help="compare with expected.hex")
+    arguments = parser.parse_args()
+
+    result = run_case(arguments.case)
+    for record in result.records:
+        window = record.window
+        print(f"close {window.close_edge} stamp {window.time_stamp} commit {record.commit_edge}"
+              f" header {record.header_edge}{'' if record.idle else ' busy'}")
+        for word in record.words:
+            print(f"  {word:016X}")
+    print(" ".join(f"{name} {value}" for name, value in result.counters().items()))
+
+    if arguments.check:
+        expected = read_expected(Path(arguments.case) / "expected.hex")
+        if expected != result.words:
+            print("MISMATCH with expected.hex")
+            return 1
+        print(f"expected.hex matches, {len(expected)} words")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,240 @@
+import filecmp
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import brander_sem as model  # noqa: E402
+import make_cases  # noqa: E402
+
+SHAPES = [(1, 0, 1), (2, 1, 4095), (4, 2, 3), (16, 8, 63), (16, 16, 24), (32, 0, 12), (20, 12, 6), (1, 31, 0)]
+
+
+def impulse_response(rise, flat, pole_zero):
+    def boxed(n):
+        if n < 0:
+            return 0
+        return min(n + 1, rise) + (pole_zero if n < rise else 0)
+
+    return [boxed(n) - boxed(n - rise - flat) for n in range(2 * rise + flat)]
+
+
+def convolve(response, samples, n):
+    return sum(weight * samples[n - index] for index, weight in enumerate(response))
+
+
+def run_channel(shaper, samples, rise, flat, pole_zero, first=0):
+    return [shaper.step(first + index, x, rise, flat, pole_zero) for index, x in enumerate(samples)]
+
+
+# shaping
+
+@pytest.mark.parametrize("rise, flat, pole_zero", SHAPES)
+def test_output_forgets_history_after_2r_plus_f(rise, flat, pole_zero):
+    sequence = make_cases.Sequence(rise * 1000 + flat * 10 + pole_zero)
+    length = 2 * rise + flat
+    samples = [sequence.integer(0, model.SAMPLE_MAX) for _ in range(200)]
+
+    # stale memory, stale accumulators and a long tail before the restart
+    stale = model.ChannelShaper([sequence.integer(0, model.SAMPLE_MAX) for _ in range(model.HISTORY)],
+                                [sequence.integer(-16383, 16383) for _ in range(model.HISTORY)],
+                                sequence.integer(0, model.MASK32), sequence.integer(0, model.MASK32))
+    tail = [8000 + 6000 * 63 ** step // 64 ** step for step in range(77)]
+    run_channel(stale, tail, rise, flat, pole_zero, first=-77)
+    stale.restart()
+    restarted = run_channel(stale, samples, rise, flat, pole_zero)
+
+    fresh = run_channel(model.ChannelShaper(), samples, rise, flat, pole_zero)
+    assert restarted == fresh
+
+    response = impulse_response(rise, flat, pole_zero)
+    direct = [convolve(response, samples, n) for n in range(length - 1, len(samples))]
+    assert restarted[length - 1:] == direct
+
+
+@pytest.mark.parametrize("rise, flat, pole_zero", SHAPES)
+def test_constant_input_gives_r_times_r_plus_f(rise, flat, pole_zero):
+    stale = model.ChannelShaper([9000 + index for index in range(model.HISTORY)],
+                                [-5000 + 300 * index for index in range(model.HISTORY)])
+    outputs = run_channel(stale, [1234] * 80, rise, flat, pole_zero)
+    assert outputs[2 * rise + flat - 1:] == [rise * (rise + flat) * 1234] * (80 - 2 * rise - flat + 1)
+
+
+def test_flat_top_is_r_times_m_plus_1_for_an_exact_exponential():
+    rise, flat, baseline, height = 4, 2, 300, 8192
+    pulse = [height >> step for step in range(14)]
+    samples = [baseline] * 20 + [baseline + value for value in pulse] + [baseline] * 20
+    outputs = run_channel(model.ChannelShaper(), samples, rise, flat, 1)
+    level = rise * (rise + flat) * baseline
+    assert outputs[20 + rise - 1:20 + rise + flat] == [level + rise * 2 * height] * (flat + 1)
+
+
+@pytest.mark.parametrize("rise, flat, decay", [(16, 8, 63), (8, 8, 15), (4, 4, 7)])
+def test_flat_top_is_near_r_times_m_plus_1_for_a_sampled_pulse(rise, flat, decay):
+    baseline, height = 250, 9000
+    pulse = make_cases.pulse_shape(height, 1, decay)
+    samples = [baseline] * 80 + [baseline + value for value in pulse] + [baseline] * 10
+    outputs = run_channel(model.ChannelShaper(), samples, rise, flat, decay)
+    flat_top = outputs[80 + rise - 1:80 + rise + flat]
+    ideal = rise * (rise + flat) * baseline + rise * (decay + 1) * height
+    assert all(abs(value - ideal) <= rise * (decay + 1) for value in flat_top)
+
+
+# rounding and clamps
+
+@pytest.mark.parametrize("s, shift, amplitude", [
+    (5, 0, 5), (5, 1, 3), (4, 1, 2), (12, 3, 2), (11, 3, 1), (13, 3, 2),
+    (-4, 3, 0), (-5, 3, 0), (-1, 0, 0), (262143 * 8 + 3, 3, 262143), (262143 * 8 + 4, 3, 262143),
+    (262142 * 8 + 4, 3, 262143), (262142 * 8 + 3, 3, 262142), (2 ** 31 - 1, 0, 262143),
+])
+def test_amplitude_rounds_half_up_and_clamps(s, shift, amplitude):
+    assert model.round_amplitude(s, shift) == amplitude
+
+
+@pytest.mark.parametrize("gain, offset, amplitude, energy", [
+    (16384, 0, 1000, 1000),
+    (1, 0, 8192, 1), (1, 0, 8191, 0), (3, 0, 8192, 2), (3, 0, 8191, 1), (8191, 0, 1, 0), (8192, 0, 1, 1),
+    (16384, -1001, 1000, 0), (16384, -1000, 1000, 0), (16384, -999, 1000, 1),
+    (0xFFFF, 0, 262143, 1048556), (0xFFFF, 18, 262143, 1048574), (0xFFFF, 19, 262143, 1048575),
+    (0xFFFF, 20, 262143, 1048575),
+    (0xFFFF, 0x7FFF, 262143, 1048575), (16384, -0x8000, 40000, 7232),
+])
+def test_energy_rounds_half_up_and_clamps(gain, offset, amplitude, energy):
+    assert model.calibrate((gain << 16) | (offset & 0xFFFF), amplitude) == energy
+
+
+# clusters
+
+def test_clusters_above_2_20_kev_keep_their_order_and_difference():
+    backs = model.build_clusters({2: 550000, 3: 550000, 10: 800000, 11: 800000})
+    ranked, overflow = model.sort_clusters(backs)
+    assert [cluster.total for cluster in ranked] == [1600000, 1100000] and not overflow
+    front = model.Cluster(1600000, 10, 32)
+    assert model.assign_pairs([front], ranked, 1000, 6) == [(front, ranked[0])]
+    assert model.assign_pairs([front], ranked[1:], 1000, 6) == []
+
+
+def test_fraction_edges():
+    assert model.build_clusters({20: 700000, 21: 600000}) == [model.Cluster(1300000, 20, 29)]
+    assert model.build_clusters({4: 0, 5: 1048575}) == [model.Cluster(1048575, 4, 63)]
+    assert model.build_clusters({4: 1, 5: 1048575}) == [model.Cluster(1048576, 4, 63)]
+    assert model.build_clusters({4: 0, 5: 0}) == [model.Cluster(0, 4, 0)]
+    assert model.build_clusters({4: 5, 5: 0}) == [model.Cluster(5, 4, 0)]
+    assert model.build_clusters({9: 777}) == [model.Cluster(777, 9, 0)]
+    assert model.build_clusters({0: 100, 1: 300}) == [model.Cluster(400, 0, 48)]
+    assert model.build_clusters({0: 101, 1: 300}) == [model.Cluster(401, 0, 47)]
+    assert model.build_clusters({30: 10, 31: 10}) == [model.Cluster(20, 30, 32)]
+
+
+def test_full_width_sum_and_saturated_pair_word():
+    table = {strip: model.ENERGY_MAX for strip in range(32)}
+    cluster = model.build_clusters(table)[0]
+    assert cluster.total == 32 * model.ENERGY_MAX < 1 << 25
+    word = model.pair_word(cluster, model.Cluster(5, 3, 1))
+    assert word >> 62 == 1 and (word >> 42) & model.ENERGY_MAX == model.ENERGY_MAX
+    word = model.pair_word(model.Cluster(5, 3, 1), cluster)
+    assert word >> 62 == 1 and (word >> 22) & model.ENERGY_MAX == model.ENERGY_MAX
+    assert model.pair_word(model.Cluster(model.ENERGY_MAX, 0, 0), model.Cluster(5, 3, 1)) >> 62 == 0
+
+
+def test_sort_ties_go_to_the_lower_strip():
+    clusters = [model.Cluster(900, 20, 0), model.Cluster(900, 4, 0), model.Cluster(1500, 30, 0),
+                model.Cluster(900, 12, 0), model.Cluster(1500, 8, 0)]
+    ranked, _ = model.sort_clusters(clusters)
+    assert [cluster.lowest for cluster in ranked] == [8, 30, 4, 12, 20]
+
+
+def test_sort_keeps_the_largest_clusters():
+    clusters = [model.Cluster(100, strip, 0) for strip in range(0, 22, 3)]
+    clusters += [model.Cluster(5000, 24, 0), model.Cluster(5000, 27, 0)]
+    ranked, overflow = model.sort_clusters(clusters)
+    assert [cluster.lowest for cluster in ranked[:2]] == [24, 27] and len(ranked) == 10 and not overflow
+
+    many = [model.Cluster(1000 + strip, strip, 0) for strip in range(17)]
+    ranked, overflow = model.sort_clusters(many)
+    assert overflow and len(ranked) == model.CLUSTERS and min(cluster.total for cluster in ranked) == 1001
+
+
+# pairing
+
+def test_match_bound_uses_the_larger_shifted_energy():
+    bound = 1000 + (1500000 >> 6)
+    assert model.compatible(1500000, 1500000 - bound, 1000, 6)
+    assert not model.compatible(1500000, 1500000 - bound - 1, 1000, 6)
+    assert model.compatible(1500000 - bound, 1500000, 1000, 6)
+    assert model.compatible(131, 99, 0, 2) and not model.compatible(131, 98, 0, 2)
+    assert model.compatible(98, 131, 1, 2) and not model.compatible(97, 131, 1, 2)
+
+
+def test_assignment_takes_the_first_compatible_unused_back():
+    fronts = [model.Cluster(10000, 4, 0), model.Cluster(9600, 8, 0)]
+    backs = [model.Cluster(10600, 6, 0), model.Cluster(9500, 9, 0)]
+    pairs = model.assign_pairs(fronts, backs, 1000, 6)
+    assert [(front.lowest, back.lowest) for front, back in pairs] == [(4, 6), (8, 9)]
+
+    fronts = [model.Cluster(10000, 4, 0), model.Cluster(10500, 8, 0), model.Cluster(3000, 20, 0)]
+    backs = [model.Cluster(10900, 6, 0), model.Cluster(9900, 9, 0)]
+    ranked, _ = model.sort_clusters(fronts)
+    pairs = model.assign_pairs(ranked, backs, 1000, 6)
+    assert [(front.lowest, back.lowest) for front, back in pairs] == [(8, 6), (4, 9)]
+
+
+# fifo, arbiter and windows
+
+def make_hit(lane, edge):
+    return model.Hit(lane, 0, model.HIGH, 100, 0, 0, edge)
+
+
+def test_full_fifo_drops_even_when_read_at_the_same_edge():
+    hits = sorted((make_hit(lane, edge) for edge in range(5, 13) for lane in (0, 1)),
+                  key=lambda hit: (hit.fifo_edge, hit.lane))
+    grants, drops, peak = model.arbitrate(hits)
+    assert [(drop.edge, drop.hit.lane, drop.granted_same_lane) for drop in drops] == [(11, 1, True), (12, 0, True)]
+    assert [(edge, hit.lane) for edge, hit in grants[:4]] == [(6, 0), (7, 1), (8, 0), (9, 1)]
+    assert peak == [4, 4, 0, 0, 0, 0, 0, 0]
+
+
+def test_round_robin_starts_at_lane_0_and_follows_the_last_grant():
+    hits = [make_hit(lane, 40) for lane in (2, 5, 7)] + [make_hit(0, 41), make_hit(6, 42)]
+    grants, _, _ = model.arbitrate(hits)
+    assert [(edge, hit.lane) for edge, hit in grants] == [(41, 2), (42, 5), (43, 6), (44, 7), (45, 0)]
+
+
+def test_windows_open_close_and_drop_duplicates():
+    def arrival(edge, strip, side=model.FRONT):
+        lane = 4 * side + strip // 8
+        return model.Arrival(edge, model.Hit(lane, strip % 8, model.HIGH, 1, 0, 0, 0), 10)
+
+    arrivals = [arrival(100, 1), arrival(115, 2), arrival(116, 3), arrival(120, 3), arrival(131, 4, model.BACK),
+                arrival(132, 5), arrival(200, 1)]
+    windows, duplicates = model.collect_windows(arrivals, 16)
+    assert [(window.open_edge, window.close_edge) for window in windows] == [(100, 116), (116, 132), (132, 148),
+                                                                            (200, 216)]
+    assert [drop.edge for drop in duplicates] == [120]
+    assert windows[1].tables == [{3: 10}, {4: 10}]
+
+
+def test_record_commits_32_cycles_after_close():
+    buffer = model.EventBuffer()
+    assert buffer.offer(1000, [0, 1, 2]) == (1032, 1036)
+    assert buffer.offer(1016, [0] * 17) == (1048, 1052)
+    assert buffer.offer(1032, [0]) == (1064, 1069)
+
+
+# committed vectors
+
+def test_committed_cases_are_current(tmp_path):
+    make_cases.CASES = tmp_path
+    for build in make_cases.BUILDERS.values():
+        build().write()
+    for name in make_cases.BUILDERS:
+        for file_name in ("registers.hex", "stimulus.hex", "expected.hex"):
+            assert filecmp.cmp(tmp_path / name / file_name, make_cases.ROOT / "tests" / "cases" / name / file_name,
+                               shallow=False), f"{name}/{file_name}"
+
+
+@pytest.mark.parametrize("name", list(make_cases.BUILDERS))
+def test_model_reads_back_each_case(name):
+    folder = make_cases.ROOT / "tests" / "cases" / name
+    assert model.run_case(folder).words == model.read_expected(folder / "expected.hex")
