@@ -37,6 +37,7 @@ module event_buffer #(
     logic valid;
     logic memory;
     logic from_header;
+    logic counted;
   } stream_t;
 
   typedef enum logic [1:0] {
@@ -311,6 +312,7 @@ module event_buffer #(
       stream1_q.valid       <= issue;
       stream1_q.memory      <= read_turn_q;
       stream1_q.from_header <= issue_from_header;
+      stream1_q.counted     <= issue_header_read;
       stream2_q             <= stream1_q;
 
       case (read_state_q)
@@ -328,7 +330,7 @@ module event_buffer #(
           end
         end
         READ_COUNT: begin
-          if (stream2_q.valid) begin
+          if (stream2_q.valid && stream2_q.counted) begin
             remaining_q <= arriving_count;
             if (arriving_count == 5'd0) begin
               read_turn_q  <= !read_turn_q;
