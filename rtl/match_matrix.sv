@@ -1,6 +1,6 @@
-// The test runs on the builders' slots at e_c+5, beside the sort, and the
-// result is put into sorted order at e_c+7: compatible[CLUSTERS*k + m]
-// pairs front position k with back position m, held until the next window.
+// The test runs on the builders' slots at e_c+5 and e_c+6, beside the sort,
+// and is put into sorted order at e_c+7. compatible[CLUSTERS*k + m] pairs
+// front position k with back position m and holds until the next window.
 module match_matrix #(
   parameter int CLUSTERS = 16
 ) (
@@ -28,16 +28,20 @@ module match_matrix #(
   logic [CLUSTERS-1:0][3:0] front_position;
   logic [CLUSTERS-1:0][3:0] back_position;
 
-  logic [15:0][15:0] test;
+  logic              second_half_q;
+  logic [7:0]        half_present;
+  logic [7:0][24:0]  half_sum;
+  logic [7:0][24:0]  half_low;
+  logic [7:0][15:0]  test;
   logic [CLUSTERS-1:0][15:0] front_row;
   logic [CLUSTERS-1:0][CLUSTERS-1:0] sorted;
 
-  logic [15:0][15:0] test_q;
+  logic [15:0][15:0] test_rows;
   logic [CLUSTERS-1:0][CLUSTERS-1:0] sorted_q;
   logic matrix_valid_q;
 
-  logic test_clk;
-  logic sorted_clk;
+  logic [1:0] test_clk;
+  logic       sorted_clk;
 
   assign front_sum_slot = front_sum;
   assign front_low_slot = front_low;
@@ -46,33 +50,57 @@ module match_matrix #(
   assign front_position = front_index;
   assign back_position  = back_index;
 
+  // The sort leaves two cycles for the test, so front slots 0 to 7 are
+  // tested at e_c+5 and slots 8 to 15 at e_c+6 on the same comparators.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_half_q <= 1'b0;
+    end else begin
+      second_half_q <= bound_valid;
+    end
+  end
+
+  always_comb begin
+    for (int f = 0; f < 8; f++) begin
+      half_present[f] = second_half_q ? front_present[f+8] : front_present[f];
+      half_sum[f]     = second_half_q ? front_sum_slot[f+8] : front_sum_slot[f];
+      half_low[f]     = second_half_q ? front_low_slot[f+8] : front_low_slot[f];
+    end
+  end
+
   // |Ef - Eb| <= A + max(Ef >> S, Eb >> S) holds exactly when each sum is
   // at least the other cluster's lower bound.
   always_comb begin
-    for (int f = 0; f < 16; f++) begin
+    for (int f = 0; f < 8; f++) begin
       for (int b = 0; b < 16; b++) begin
-        test[f][b] = front_present[f] && back_present[b]
-                  && (front_low_slot[f] <= back_sum_slot[b])
-                  && (back_low_slot[b] <= front_sum_slot[f]);
+        test[f][b] = half_present[f] && back_present[b]
+                  && (half_low[f] <= back_sum_slot[b])
+                  && (back_low_slot[b] <= half_sum[f]);
       end
     end
   end
 
-  clock_gate u_test_gate (
-    .clk         (clk),
-    .enable      (bound_valid),
-    .test_enable (scan_en),
-    .gated_clk   (test_clk)
-  );
+  for (genvar half = 0; half < 2; half++) begin : test_half
+    clock_gate u_test_gate (
+      .clk         (clk),
+      .enable      (half == 0 ? bound_valid : second_half_q),
+      .test_enable (scan_en),
+      .gated_clk   (test_clk[half])
+    );
 
-  always_ff @(posedge test_clk) begin
-    test_q <= test;
+    logic [7:0][15:0] rows_q;
+
+    always_ff @(posedge test_clk[half]) begin
+      rows_q <= test;
+    end
+
+    assign test_rows[8*half +: 8] = rows_q;
   end
 
   // rows, then columns, into sorted order
   always_comb begin
     for (int k = 0; k < CLUSTERS; k++) begin
-      front_row[k] = test_q[front_position[k]];
+      front_row[k] = test_rows[front_position[k]];
     end
     for (int k = 0; k < CLUSTERS; k++) begin
       for (int m = 0; m < CLUSTERS; m++) begin

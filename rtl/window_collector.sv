@@ -38,7 +38,7 @@ module window_collector (
   logic        duplicate_now;
 
   logic [63:0]       table_hit_q;
-  logic [63:0][19:0] table_energy_q;
+  logic [63:0][19:0] table_energy;
   logic [63:0]       capture_hit_q;
   logic [63:0][19:0] capture_energy_q;
   logic [47:0]       capture_stamp_q;
@@ -46,7 +46,6 @@ module window_collector (
   logic [24:0]       capture_match_a_q;
   logic [4:0]        capture_match_shift_q;
 
-  logic table_clk;
   logic stamp_clk;
   logic capture_clk;
 
@@ -88,14 +87,7 @@ module window_collector (
   end
 
   // strip table
-  clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (cal_valid),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
-
-  always_ff @(posedge table_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_hit_q <= '0;
     end else if (open_now) begin
@@ -105,12 +97,23 @@ module window_collector (
     end
   end
 
+  // one gate for each entry in place of a multiplexer on every bit
   for (genvar strip = 0; strip < 64; strip++) begin : entry
-    always_ff @(posedge table_clk) begin
-      if (cal_strip == strip && (open_now || !duplicate_now)) begin
-        table_energy_q[strip] <= cal_energy;
-      end
+    logic        entry_clk;
+    logic [19:0] energy_q;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (cal_valid && cal_strip == strip && !duplicate_now),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      energy_q <= cal_energy;
     end
+
+    assign table_energy[strip] = energy_q;
   end
 
   // lost hits since the last close
@@ -151,7 +154,7 @@ module window_collector (
     capture_match_a_q     <= match_a;
     capture_match_shift_q <= match_shift;
     for (int strip = 0; strip < 64; strip++) begin
-      capture_energy_q[strip] <= table_hit_q[strip] ? table_energy_q[strip] : 20'd0;
+      capture_energy_q[strip] <= table_hit_q[strip] ? table_energy[strip] : 20'd0;
     end
   end
 
