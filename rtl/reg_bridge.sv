@@ -259,4 +259,10 @@ module reg_bridge (
   assign core_ack   = ack_q;
   assign core_rdata = rdata_q;
 
+  // the port copies the read data at some edge while the acknowledge is up
+  read_data_held: assert property (
+    @(posedge clk)
+    ack_q && $past(ack_q) |-> $stable(rdata_q)
+  );
+
 endmodule
