@@ -98,6 +98,8 @@ module reg_bridge (
   end
 
   // bus copies, one for each lane and one for the rest
+  // The lane copies are equal registers on purpose, so that each can be placed
+  // by its lane. Synthesis must keep them apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_write <= 1'b0;
@@ -115,34 +117,33 @@ module reg_bridge (
   for (genvar lane = 0; lane < 8; lane++) begin : lane_bus
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        lane_write[lane]             <= 1'b0;
-        lane_read[lane]              <= 1'b0;
-        lane_addr[12*lane +: 12]     <= '0;
-        lane_wdata[32*lane +: 32]    <= '0;
+        lane_write[lane]          <= 1'b0;
+        lane_read[lane]           <= 1'b0;
+        lane_addr[12*lane +: 12]  <= '0;
+        lane_wdata[32*lane +: 32] <= '0;
       end else begin
-        lane_write[lane]             <= stage_q[0] && cmd_write_q;
-        lane_read[lane]              <= stage_q[0] && !cmd_write_q;
-        lane_addr[12*lane +: 12]     <= cmd_addr_q;
-        lane_wdata[32*lane +: 32]    <= cmd_wdata_q;
+        lane_write[lane]          <= stage_q[0] && cmd_write_q;
+        lane_read[lane]           <= stage_q[0] && !cmd_write_q;
+        lane_addr[12*lane +: 12]  <= cmd_addr_q;
+        lane_wdata[32*lane +: 32] <= cmd_wdata_q;
       end
     end
   end
 
   // configuration registers
-  logic       config_select;
-  logic       config_clk;
-  logic [9:0] window_q;
+  logic        config_select;
+  logic        config_clk;
+  logic        reset_seen_q;
+  logic [9:0]  window_q;
   logic [24:0] match_a_q;
-  logic [4:0] match_shift_q;
+  logic [4:0]  match_shift_q;
   logic [13:0] sat_code_q;
 
   assign config_select = cfg_addr >= ADDR_WINDOW && cfg_addr <= ADDR_SAT_CODE;
 
-  // The gate also opens in the cycle after a reset edge. A simulation that
-  // starts in reset sees no falling edge on rst_n, so these flops take their
-  // reset values only at a clock edge.
-  logic reset_seen_q;
-
+  // The gate is also open in reset and for one cycle after it. A simulation
+  // that starts in reset sees no falling edge on rst_n, so these flops take
+  // their reset values only at a clock edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_seen_q <= 1'b1;
@@ -259,10 +260,13 @@ module reg_bridge (
   assign core_ack   = ack_q;
   assign core_rdata = rdata_q;
 
-  // the port copies the read data at some edge while the acknowledge is up
-  read_data_held: assert property (
-    @(posedge clk)
-    ack_q && $past(ack_q) |-> $stable(rdata_q)
-  );
+  // The port copies the read data at some edge while the acknowledge is up,
+  // so no access may finish and reload it until the acknowledge has fallen.
+  always_ff @(posedge clk) begin
+    if (ack_q) begin
+      assert (!done)
+        else $error("register access finished under a raised acknowledge");
+    end
+  end
 
 endmodule
