@@ -188,7 +188,7 @@ A restart happens for every channel of a lane at the release of the core reset, 
 Trigger and flat-top sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A channel rises through its threshold at sample n when v[n] >= threshold (as signed numbers, the threshold zero-extended) and, at sample n-1, the strip was not blocked and v[n-1] < threshold. An idle strip triggers at the sample n_t at which either of its channels rises through its threshold. It then takes its flat-top sample at n_f = n_t + DELAY and is idle again from sample n_f + 1. Rises between n_t and n_f are ignored.
+A channel rises through its threshold at sample n when v[n] >= threshold (as signed numbers, the threshold zero-extended) and, at sample n-1, the strip was not blocked and v[n-1] was below the threshold then in force. Lowering a threshold below a channel's present level therefore counts as a rise, unless the lane is in warm-up; software writes thresholds during a warm-up (after a ``SHAPE`` write and before the ``POLE_ZERO`` write that ends its configuration) to avoid such hits. A threshold of 0x3FFFF does not disable a channel whose v can exceed 262,143. An idle strip triggers at the sample n_t at which either of its channels rises through its threshold. It then takes its flat-top sample at n_f = n_t + DELAY and is idle again from sample n_f + 1. Rises between n_t and n_f are ignored.
 
 The high-gain range is used unless the high-gain raw sample x was at least ``SAT_CODE`` at any sample from n_t to n_f, inclusive. Then the low-gain range is used. The amplitude is taken from s[n_f] and k of the chosen range:
 

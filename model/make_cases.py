@@ -209,14 +209,21 @@ class Case:
             (0x004, self.match_s),
             (0x005, self.sat_code),
         ]
-        writes += self.shape_writes()
-        for channel in range(model.CHANNELS):
-            writes.append((0x110 + 0x20 * (channel // model.SLOTS) + channel % model.SLOTS,
-                           self.threshold(channel)))
         for bank in range(2):
             for channel in range(model.CHANNELS):
                 writes.append((0x800 + 0x80 * bank + channel, words[bank][channel]))
         writes.append((0x006, self.cal_bank))
+
+        # thresholds go in while the lane is in warm-up, and POLE_ZERO restarts it
+        # last, so that lowering a threshold below a channel's level is never a rise
+        shape = self.shape_writes()
+        for lane in range(model.LANES):
+            shape_word, pole_zero_word, scale_word = shape[3 * lane:3 * lane + 3]
+            writes += [shape_word, scale_word]
+            for slot in range(model.SLOTS):
+                channel = model.SLOTS * lane + slot
+                writes.append((0x110 + 0x20 * lane + slot, self.threshold(channel)))
+            writes.append(pole_zero_word)
         return writes
 
     def calibration_banks(self, amplitudes):
