@@ -23,8 +23,8 @@ module shaper_lane #(
   localparam logic [4:0] OFFSET_SHAPE    = 5'h00;
   localparam logic [4:0] OFFSET_POLE     = 5'h01;
   localparam logic [4:0] OFFSET_SCALE    = 5'h02;
-  localparam int         SCALE_DELAY     = 10;
-  localparam int         THRESHOLD_DELAY = 11;
+  localparam int         SCALE_DELAY     = 9;
+  localparam int         THRESHOLD_DELAY = 10;
   localparam int         HIT_DELAY       = 6;
 
   // register bus
@@ -46,16 +46,20 @@ module shaper_lane #(
   logic [5:0] flat_room;
   logic [5:0] flat_in;
   logic [5:0] flat_limited;
+  logic [5:0] rise_flat_in;
+  logic [5:0] rise_flat_limited;
   logic [5:0] rise_q;
   logic [4:0] flat_q;
   logic [5:0] delay_q;
   logic [5:0] rise_flat_q;
 
-  assign rise_in      = cfg_wdata[5:0];
-  assign rise_limited = rise_in == 6'd0 ? 6'd1 : (rise_in > 6'd32 ? 6'd32 : rise_in);
-  assign flat_room    = 6'd32 - rise_limited;
-  assign flat_in      = {1'b0, cfg_wdata[12:8]};
-  assign flat_limited = flat_in > flat_room ? flat_room : flat_in;
+  assign rise_in           = cfg_wdata[5:0];
+  assign rise_limited      = rise_in == 6'd0 ? 6'd1 : (rise_in > 6'd32 ? 6'd32 : rise_in);
+  assign flat_room         = 6'd32 - rise_limited;
+  assign flat_in           = {1'b0, cfg_wdata[12:8]};
+  assign flat_limited      = flat_in > flat_room ? flat_room : flat_in;
+  assign rise_flat_in      = rise_limited + flat_in;
+  assign rise_flat_limited = rise_flat_in > 6'd32 ? 6'd32 : rise_flat_in;
 
   // The configuration gates also open during reset, so that a simulation
   // that starts in reset loads the reset values at the first clock edge.
@@ -78,7 +82,7 @@ module shaper_lane #(
       rise_q      <= rise_limited;
       flat_q      <= flat_limited[4:0];
       delay_q     <= cfg_wdata[21:16];
-      rise_flat_q <= rise_limited + flat_limited;
+      rise_flat_q <= rise_flat_limited;
     end
   end
 
@@ -232,7 +236,6 @@ module shaper_lane #(
   // channel pipeline
   // Stage k holds the channel of slot slot_q - (k - 1), because the slot
   // advances by one every cycle. Even slots are high gain.
-
   logic [3:0] slot_q;
   logic [4:0] period_q;
 
@@ -358,6 +361,18 @@ module shaper_lane #(
     x_s3 <= x_s2;
   end
 
+  // masks of the delayed values and of the old sums, a stage ahead of
+  // their use
+  logic       x_valid_s3;
+  logic       a_valid_s4;
+  logic [9:5] first_q;
+
+  always_ff @(posedge clk) begin
+    x_valid_s3 <= m_ring[1] >= {1'b0, rise_q};
+    a_valid_s4 <= m_ring[2] >= {1'b0, rise_flat_q};
+    first_q    <= {first_q[8:5], m_ring[3] == 7'd0};
+  end
+
   // stage 4: a = x - x[n-R]
   logic        high_s3;
   logic [13:0] x_delayed;
@@ -365,7 +380,7 @@ module shaper_lane #(
 
   assign high_s3   = !slot_q[0];
   assign x_delayed = high_s3 ? read_data[13:0] : read_upper_q[13:0];
-  assign x_masked  = m_ring[2] >= {1'b0, rise_q} ? x_delayed : 14'd0;
+  assign x_masked  = x_valid_s3 ? x_delayed : 14'd0;
 
   always_ff @(posedge clk) begin
     a_s4 <= {2'd0, x_s3} - {2'd0, x_masked};
@@ -381,69 +396,89 @@ module shaper_lane #(
     end
   end
 
-  // stage 5: b = a - a[n-R-F]
+  // stage 5: b = a - a[n-R-F], and the channel's pole-zero factor
   logic        high_s4;
   logic [15:0] a_delayed;
   logic [15:0] a_masked;
   logic [15:0] b_s5;
+  logic [11:0] pole_s5;
 
   assign high_s4   = slot_q[0];
   assign a_delayed = high_s4 ? read_data[15:0] : read_upper_q;
-  assign a_masked  = m_ring[3] >= {1'b0, rise_flat_q} ? a_delayed : 16'd0;
+  assign a_masked  = a_valid_s4 ? a_delayed : 16'd0;
 
   always_ff @(posedge clk) begin
-    b_s5 <= a_s4 - a_masked;
-    a_s5 <= a_s4;
+    b_s5    <= a_s4 - a_masked;
+    a_s5    <= a_s4;
+    pole_s5 <= high_s4 ? pole_high_q : pole_low_q;
   end
 
-  // stages 6 and 7: M*b in two halves of M, and p += b in two halves
-  // Each 32-bit sum is split into 16-bit halves with the carry registered,
-  // so that no stage holds more than a 16-bit add or a 16 x 6 product.
-  logic [15:0]        p_low_ring  [16];
-  logic [15:0]        p_high_ring [16];
-  logic [11:0]        pole_s5;
+  // stages 6 to 8: M*b as two 16 x 6 products, summed in halves
+  // p, q and s are split the same way, into 16-bit halves with the carry
+  // registered, so that no stage holds more than a 16-bit add or a 16 x 6
+  // product.
   logic signed [21:0] product_low_s6;
   logic signed [21:0] product_high_s6;
-  logic [16:0]        p_low_sum;
-  logic               p_carry_s6;
-  logic               b_sign_s6;
-  logic [27:0]        pole_product_s7;
-
-  assign pole_s5   = slot_q[0] ? pole_low_q : pole_high_q;
-  assign p_low_sum = {1'b0, m_ring[4] == 7'd0 ? 16'd0 : p_low_ring[15]} + {1'b0, b_s5};
+  logic [16:0]        product_sum;
+  logic [15:0]        pole_low_s7;
+  logic               pole_carry_s7;
+  logic [5:0]         low_upper_s7;
+  logic [11:0]        high_upper_s7;
+  logic [11:0]        pole_upper_s8;
 
   always_ff @(posedge clk) begin
     product_low_s6  <= $signed(b_s5) * $signed({1'b0, pole_s5[5:0]});
     product_high_s6 <= $signed(b_s5) * $signed({1'b0, pole_s5[11:6]});
-    p_low_ring[0]   <= p_low_sum[15:0];
-    p_carry_s6      <= p_low_sum[16];
-    b_sign_s6       <= b_s5[15];
+  end
+
+  assign product_sum = {1'b0, product_low_s6[15:0]} + {1'b0, product_high_s6[9:0], 6'd0};
+
+  always_ff @(posedge clk) begin
+    pole_low_s7   <= product_sum[15:0];
+    pole_carry_s7 <= product_sum[16];
+    low_upper_s7  <= product_low_s6[21:16];
+    high_upper_s7 <= product_high_s6[21:10];
   end
 
   always_ff @(posedge clk) begin
-    pole_product_s7 <= {{6{product_low_s6[21]}}, product_low_s6}
-                     + {product_high_s6, 6'd0};
-    p_high_ring[0]  <= (m_ring[5] == 7'd0 ? 16'd0 : p_high_ring[15])
-                     + {16{b_sign_s6}} + {15'd0, p_carry_s6};
+    pole_upper_s8 <= {{6{low_upper_s7[5]}}, low_upper_s7} + high_upper_s7 + {11'd0, pole_carry_s7};
+  end
+
+  // stages 6 and 7: p += b
+  logic [15:0] p_low_ring  [16];
+  logic [15:0] p_high_ring [16];
+  logic [16:0] p_low_sum;
+  logic        p_carry_s6;
+  logic        b_sign_s6;
+
+  assign p_low_sum = {1'b0, first_q[5] ? 16'd0 : p_low_ring[15]} + {1'b0, b_s5};
+
+  always_ff @(posedge clk) begin
+    p_low_ring[0] <= p_low_sum[15:0];
+    p_carry_s6    <= p_low_sum[16];
+    b_sign_s6     <= b_s5[15];
+  end
+
+  always_ff @(posedge clk) begin
+    p_high_ring[0] <= (first_q[6] ? 16'd0 : p_high_ring[15])
+                    + {16{b_sign_s6}} + {15'd0, p_carry_s6};
   end
 
   // stages 8 and 9: q = p + M*b
   logic [16:0] q_low_sum;
   logic [15:0] q_low_s8;
   logic        q_carry_s8;
-  logic [11:0] product_upper_s8;
   logic [15:0] q_high_s9;
 
-  assign q_low_sum = {1'b0, p_low_ring[1]} + {1'b0, pole_product_s7[15:0]};
+  assign q_low_sum = {1'b0, p_low_ring[1]} + {1'b0, pole_low_s7};
 
   always_ff @(posedge clk) begin
-    q_low_s8         <= q_low_sum[15:0];
-    q_carry_s8       <= q_low_sum[16];
-    product_upper_s8 <= pole_product_s7[27:16];
+    q_low_s8   <= q_low_sum[15:0];
+    q_carry_s8 <= q_low_sum[16];
   end
 
   always_ff @(posedge clk) begin
-    q_high_s9 <= p_high_ring[1] + {{4{product_upper_s8[11]}}, product_upper_s8}
+    q_high_s9 <= p_high_ring[1] + {{4{pole_upper_s8[11]}}, pole_upper_s8}
                + {15'd0, q_carry_s8};
   end
 
@@ -453,7 +488,7 @@ module shaper_lane #(
   logic [16:0] s_low_sum;
   logic        s_carry_s9;
 
-  assign s_low_sum = {1'b0, m_ring[7] == 7'd0 ? 16'd0 : s_low_ring[15]} + {1'b0, q_low_s8};
+  assign s_low_sum = {1'b0, first_q[8] ? 16'd0 : s_low_ring[15]} + {1'b0, q_low_s8};
 
   always_ff @(posedge clk) begin
     s_low_ring[0] <= s_low_sum[15:0];
@@ -461,7 +496,7 @@ module shaper_lane #(
   end
 
   always_ff @(posedge clk) begin
-    s_high_ring[0] <= (m_ring[8] == 7'd0 ? 16'd0 : s_high_ring[15])
+    s_high_ring[0] <= (first_q[9] ? 16'd0 : s_high_ring[15])
                     + q_high_s9 + {15'd0, s_carry_s9};
   end
 
@@ -475,13 +510,20 @@ module shaper_lane #(
     end
   end
 
+  // the channel's scale shift and threshold, a stage ahead of their use
+  logic [4:0]  scale_s10;
+  logic [17:0] threshold_s11;
+
+  always_ff @(posedge clk) begin
+    scale_s10     <= slot_q[0] ? scale_low_q : scale_high_q;
+    threshold_s11 <= threshold_q[slot_q - 4'd9];
+  end
+
   // stage 11: s shifted by k with one fraction bit kept for rounding
   logic [31:0]        s_full;
-  logic [4:0]         scale_s10;
   logic signed [32:0] shifted_s11;
 
-  assign s_full    = {s_high_ring[0], s_low_ring[1]};
-  assign scale_s10 = slot_q[0] ? scale_high_q : scale_low_q;
+  assign s_full = {s_high_ring[0], s_low_ring[1]};
 
   always_ff @(posedge clk) begin
     shifted_s11 <= $signed({s_full, 1'b0}) >>> scale_s10;
@@ -491,13 +533,11 @@ module shaper_lane #(
   // clamped to 18 bits
   logic [31:0] shaped;
   logic        shaped_large;
-  logic [17:0] threshold_s11;
   logic        above_s12;
   logic [17:0] amplitude_s12;
 
-  assign shaped        = shifted_s11[32:1];
-  assign shaped_large  = |shaped[31:18];
-  assign threshold_s11 = threshold_q[slot_q - 4'd10];
+  assign shaped       = shifted_s11[32:1];
+  assign shaped_large = |shaped[31:18];
 
   always_ff @(posedge clk) begin
     above_s12 <= !shaped[31] && (shaped_large || shaped[17:0] >= threshold_s11);
@@ -520,7 +560,6 @@ module shaper_lane #(
   end
 
   // trigger and flat-top sample, run by the low-gain channel of each strip
-
   typedef struct packed {
     logic       busy;
     logic [5:0] count;
