@@ -187,21 +187,28 @@ module calibrator (
     strip_5_q  <= strip_4_q;
   end
 
+  // The outputs are reset, so that no unknown leaves the unit. Their gate
+  // also opens during reset, for a simulation that starts in reset.
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (valid_q[5]),
+    .enable      (valid_q[5] || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    cal_strip <= strip_5_q;
-    if (energy_q < 0) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_strip  <= '0;
       cal_energy <= '0;
-    end else if (energy_q > $signed(ENERGY_MAX)) begin
-      cal_energy <= '1;
     end else begin
-      cal_energy <= energy_q[19:0];
+      cal_strip <= strip_5_q;
+      if (energy_q < 0) begin
+        cal_energy <= '0;
+      end else if (energy_q > $signed(ENERGY_MAX)) begin
+        cal_energy <= '1;
+      end else begin
+        cal_energy <= energy_q[19:0];
+      end
     end
   end
 

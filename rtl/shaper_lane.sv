@@ -457,11 +457,17 @@ module shaper_lane #(
     p_low_ring[0] <= p_low_sum[15:0];
     p_carry_s6    <= p_low_sum[16];
     b_sign_s6     <= b_s5[15];
+    for (int index = 1; index < 16; index++) begin
+      p_low_ring[index] <= p_low_ring[index-1];
+    end
   end
 
   always_ff @(posedge clk) begin
     p_high_ring[0] <= (first_q[6] ? 16'd0 : p_high_ring[15])
                     + {16{b_sign_s6}} + {15'd0, p_carry_s6};
+    for (int index = 1; index < 16; index++) begin
+      p_high_ring[index] <= p_high_ring[index-1];
+    end
   end
 
   // stages 8 and 9: q = p + M*b
@@ -493,19 +499,15 @@ module shaper_lane #(
   always_ff @(posedge clk) begin
     s_low_ring[0] <= s_low_sum[15:0];
     s_carry_s9    <= s_low_sum[16];
+    for (int index = 1; index < 16; index++) begin
+      s_low_ring[index] <= s_low_ring[index-1];
+    end
   end
 
   always_ff @(posedge clk) begin
     s_high_ring[0] <= (first_q[9] ? 16'd0 : s_high_ring[15])
                     + q_high_s9 + {15'd0, s_carry_s9};
-  end
-
-  // state rings
-  always_ff @(posedge clk) begin
     for (int index = 1; index < 16; index++) begin
-      p_low_ring[index]  <= p_low_ring[index-1];
-      p_high_ring[index] <= p_high_ring[index-1];
-      s_low_ring[index]  <= s_low_ring[index-1];
       s_high_ring[index] <= s_high_ring[index-1];
     end
   end
