@@ -71,6 +71,13 @@ module calibrator (
 
   assign hold = port_valid_q;
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(grant_valid && port_valid_q))
+        else $error("hit granted while the register port uses cal_ram");
+    end
+  end
+
   // memory
   logic        ram_enable;
   logic [7:0]  ram_addr;

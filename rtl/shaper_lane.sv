@@ -137,6 +137,14 @@ module shaper_lane #(
     end
   end
 
+  // the register port spaces its accesses far wider than the wait
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(held_write && |held_wait_q))
+        else $error("lane register write while a held write waits");
+    end
+  end
+
   // scale shifts
   logic       scale_clk;
   logic [4:0] scale_high_q;
