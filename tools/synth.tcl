@@ -25,6 +25,11 @@ set_keep_hierarchy -all -across
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# placed wires took a 25-bit compare, built as a ripple chain for a loose
+# clock, 1 ns past the period; a late derate 5% over the layout's keeps
+# such chains short
+set_timing_derate -late 1.10 -cell_delay
+
 # clock gates stay even where an enable turns out constant
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1" *]
 if {[llength $clock_gates]} {
