@@ -44,12 +44,13 @@ $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(SDC_FILE) flow/con
 # placement
 place: $(REPORTS)/place_paths.txt $(WORK_HOME)/place.png
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/post_detail_place.tcl
 	$(ORFS) do-place
 
 $(REPORTS)/place_paths.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl flow/path_groups.py
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing STAGE=3_place
 	python3 flow/path_groups.py $(REPORTS)/3_place_paths.rpt > $@
+	cp $(RESULTS)/3_place.def $(WORK_HOME)/3_place.def
 	cat $@
 
 $(WORK_HOME)/place.png: $(REPORTS)/place_paths.txt flow/picture.tcl

@@ -139,7 +139,7 @@ def main():
         width, height = cell_sizes[master]
         area = width * height
         cell_area += area
-        unit = name.split(".")[0]
+        unit = name.split(".")[0] if "." in name else "(top)"
         unit_area[unit] = unit_area.get(unit, 0.0) + area
         if master in SCAN_SWAP:
             flops += 1
@@ -228,7 +228,7 @@ def main():
     row_b = sorted((place for place in places if place[0] in history[4:]), key=lambda place: place[1])
     for row in (row_a, row_b):
         first = row[0]
-        edges = [(-HALO, 0, 0, 0, 0, 0), *row, (core_width + HALO, 0, 0, 0, 0, 0)]
+        edges = [("west edge", -HALO, 0, "", 0, 0), *row, ("east edge", core_width + HALO, 0, "", 0, 0)]
         for west, east in zip(edges, edges[1:]):
             if east[1] - west[1] - west[4] > 2 * HALO:
                 soft.append((west[1] + west[4] + HALO, first[2], east[1] - HALO, first[2] + first[5]))
