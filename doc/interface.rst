@@ -183,7 +183,7 @@ Each lane has its own shaping registers (``SHAPE``, ``POLE_ZERO``, ``SCALE``) an
 
 The channel therefore starts from a zero history at each restart, and after 2R+F samples its output depends only on its last 2R+F samples. A constant input B gives a constant output R(R+F)B, which thresholds and the calibration offset absorb.
 
-A restart happens for every channel of a lane at the release of the core reset, and at a write to that lane's ``SHAPE`` or ``POLE_ZERO`` register. After a write, each channel of the lane restarts at its first or its second sample taken after the write (which one is not specified). Triggers are blocked on a strip while m < 64 for either of its channels (the warm-up). A pulse in progress when the warm-up ends is not reported: the channel must first be seen below its threshold.
+A restart happens for every channel of a lane at the release of the core reset, and at a write to that lane's ``SHAPE`` or ``POLE_ZERO`` register. Restarts are made strip by strip: both channels of a strip restart at the strip's first high-gain sample taken after the write (its first or second sample after the write's edge at the port, which one is not specified). A restart returns the strip to idle, so a flat-top sample still pending is not reported. Triggers are blocked on a strip while m < 64 for either of its channels (the warm-up), at sample n itself as well as at n-1. A pulse in progress when the warm-up ends is not reported: the channel must first be seen below its threshold.
 
 Trigger and flat-top sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,6 +201,8 @@ Hits
 ~~~~
 
 A hit carries its lane, strip, range and amplitude. It is written into the lane's hit FIFO (4 entries) at edge e + 20, where e is the edge that took the strip's low-gain sample of sample period n_f at the pins. If the FIFO holds 4 hits just before that edge, the hit is dropped and counted in ``FIFO_DROPS`` (a read at the same edge does not make room).
+
+A register write to a lane applies to the samples taken at the pins from the first or second sample after the write, as stated for each register under Where requests meet. ``SAT_CODE`` applies likewise.
 
 The hit arbiter grants at most one hit a cycle, round robin: after lane j, lanes j+1, j+2, ..., j+8 (modulo 8) are tried in order, and a lane is granted at edge g if its FIFO held a hit just before g. After a core reset lane 0 comes first. No hit is granted at an edge at which the register port uses ``cal_ram``.
 

@@ -113,28 +113,41 @@ The collector holds 64 entries of energy and valid. At close the table is captur
 .. list-table:: Latency from close (e_c) to commit
    :header-rows: 1
 
-   * - step
+   * - edges after e_c
+     - step
      - cycles
-   * - capture the strip table
-     - 1
-   * - cluster runs, sums and bounds
+   * - 0
+     - strip table captured
+     -
+   * - 1 to 3
+     - cluster sums (prefix sums over strip pairs), lowest strip, upper energy
      - 3
-   * - rank sort
+   * - 4 to 6
+     - rank sort; beside it, the lower bounds (at 4) and the match test on unsorted slots (at 5 and 6)
      - 3
-   * - match matrix
+   * - 7
+     - match result put into sorted order
      - 1
-   * - assignment, one front a cycle
+   * - 8 to 23
+     - assignment, one front a cycle
      - 16
-   * - fractions and the last pair write
+   * - 24 to 27
+     - last front: fetch, three divider stages for the fractions, pair word
      - 4
-   * - commit
+   * - 28 to 29
+     - last pair word registered and written
+     - 2
+   * - 30
+     - header written
      - 1
-   * - padding to the fixed latency
-     - 3
-   * - total, L
+   * - 31
+     - spare
+     - 1
+   * - 32
+     - commit, L
      - 32
 
-The assigner takes front clusters in sorted order, one a cycle, and gives each the first compatible, still unused back cluster in sorted order (a priority encoder over the front row masked by the used set). Pair k is written in a fixed slot, and the commit follows the last slot whether it was used or not, so L does not depend on the pair count. The RTL carries an assertion that every record commits exactly L cycles after its close.
+The assigner takes front clusters in sorted order, one a cycle, and gives each the first compatible, still unused back cluster in sorted order (a priority encoder over the front row masked by the used set). Pair k is written at e_c + 14 + k, and the commit follows the last slot whether it was used or not, so L does not depend on the pair count. The RTL carries an assertion that every record commits exactly L cycles after its close.
 
 Event buffer
 ------------
