@@ -54,4 +54,6 @@ The repair hides rather than removes the sorter's problem. A copy of each cluste
 
 A global route of run 006's placement, for congestion only, left 6,552 tracks over the reserved capacity on 5,660 gcell edges, all within the raw capacity, and 0.7% of the die above what detailed routing can fill. The tightest gcell is at (778, 1,987) um, south-east of the north-west event RAM. Two thirds of the overflow lie between x = 500 and 1,500 um and y = 1,500 and 2,000 um, over the cluster builders, sorters and matrix, and another fifth round the corridor of row B.
 
+A clean clone at d6483bd, in which those edits are committed, rebuilt the same placement from its own files in 80 seconds, with the same worst slack of 0.449 ns.
+
 Not checked: clock tree, hold after the tree, detailed routing, and the reset tree after the tree.
