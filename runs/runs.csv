@@ -8,3 +8,4 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 005,2026-12-21,38a6596 with lane edits uncommitted,placement,,3162249,-1.273,-25.021,0.109,,,high synthesis effort tried and dropped
 006,2026-12-21,dde9f16 with lane and calibrator edits uncommitted,synthesis,138620,2571903,,,,,,30916 flip-flops
 006,2026-12-21,dde9f16 with lane and calibrator edits uncommitted,placement,159327,3149977,0.449,0.000,0.109,6552,,setup repair after detailed placement; overflow from a global-route probe
+007,2026-12-21,dde9f16 with CLUSTERS = 8 in a scratch copy,synthesis,131955,2497382,,,,,,CLUSTERS = 8 saves 5714 cells (4.1%); CLUSTERS stays 16
