@@ -35,14 +35,24 @@ module cluster_sorter #(
 
   // Empty slots sort below every cluster, and equal keys go to the lower
   // slot, so the ranks are always a permutation of 0 to 15.
+  // Each compare is split in two halves, with the lower half choosing
+  // between two results of the upper half. Synthesis had built the whole
+  // compare as one carry chain through 26 bits, which missed the period
+  // once placed.
   always_comb begin
+    logic lower_ge;
+    logic upper_ge;
+    logic upper_gt;
     beats = '0;
     for (int i = 0; i < 16; i++) begin
       key[i] = {cluster_present[i], sum[i]};
     end
     for (int i = 0; i < 16; i++) begin
       for (int j = i + 1; j < 16; j++) begin
-        beats[i][j] = key[i] >= key[j];
+        lower_ge    = key[i][12:0] >= key[j][12:0];
+        upper_ge    = key[i][25:13] >= key[j][25:13];
+        upper_gt    = key[i][25:13] > key[j][25:13];
+        beats[i][j] = lower_ge ? upper_ge : upper_gt;
       end
     end
   end
