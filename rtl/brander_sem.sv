@@ -264,14 +264,14 @@ module brander_sem #(
   logic [319:0] front_upper;
   logic         front_bound_valid;
   logic [399:0] front_bound_sum;
-  logic [399:0] front_low;
+  logic [199:0] front_low;
   logic         back_cluster_valid;
   logic [15:0]  back_present;
   logic [399:0] back_sum;
   logic [79:0]  back_strip;
   logic [319:0] back_upper;
   logic [399:0] back_bound_sum;
-  logic [399:0] back_low;
+  logic [199:0] back_low;
 
   cluster_builder u_builder_front (
     .clk             (core_clk),

@@ -1,8 +1,9 @@
 // Slot j holds the cluster that ends on strip 2j or 2j+1, so slots are in
-// strip order. cluster_sum loads at e_c+3, cluster_strip at e_c+1 and
-// bound_* at e_c+4, and each holds until the next window. cluster_present
-// and cluster_upper follow the strip table directly. bound_low is
-// max(0, sum - A - (sum >> S)).
+// strip order. cluster_sum and bound_sum_copy load at e_c+3 and
+// cluster_strip at e_c+1, and each holds until the next window.
+// cluster_present and cluster_upper follow the strip table directly.
+// bound_low[u] is max(0, sum - A - (sum >> S)) of slot u from e_c+4 and of
+// slot u+8 from e_c+5.
 module cluster_builder (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,7 +20,7 @@ module cluster_builder (
   output logic [319:0] cluster_upper,
   output logic         bound_valid,
   output logic [399:0] bound_sum_copy,
-  output logic [399:0] bound_low
+  output logic [199:0] bound_low
 );
 
   logic [32:0]       hit;
@@ -34,7 +35,8 @@ module cluster_builder (
   logic [15:0][24:0] scan2;
   logic [15:0]       link2;
   logic [15:0][24:0] sum_next;
-  logic [15:0][24:0] low_next;
+  logic [7:0][24:0]  bound_operand;
+  logic [7:0][24:0]  low_next;
 
   logic [3:0]        valid_q;
   logic [15:0][24:0] scan1_q;
@@ -44,7 +46,8 @@ module cluster_builder (
   logic [15:0]       link3_q;
   logic [15:0][24:0] sum_q;
   logic [15:0][24:0] sum_copy_q;
-  logic [15:0][24:0] low_q;
+  logic              second_half_copy_q [8];
+  logic [7:0][24:0]  low_q;
 
   logic stage1_clk;
   logic stage2_clk;
@@ -174,29 +177,47 @@ module cluster_builder (
     .gated_clk   (stage3_clk)
   );
 
+  // the copy feeds the match matrix alone
   always_ff @(posedge stage3_clk) begin
-    sum_q <= sum_next;
+    sum_q      <= sum_next;
+    sum_copy_q <= sum_next;
   end
 
   // lower bounds for the match test
+  // Eight units serve slots 0 to 7 at e_c+4 and slots 8 to 15 at e_c+5,
+  // the two cycles in which the matrix tests them. Each unit has its own
+  // copy of the half select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int unit = 0; unit < 8; unit++) begin
+        second_half_copy_q[unit] <= 1'b0;
+      end
+    end else begin
+      for (int unit = 0; unit < 8; unit++) begin
+        second_half_copy_q[unit] <= valid_q[2];
+      end
+    end
+  end
+
   always_comb begin
     logic [25:0] difference;
-    for (int m = 0; m < 16; m++) begin
-      difference  = 26'(sum_q[m]) - 26'(match_a) - 26'(sum_q[m] >> match_shift);
-      low_next[m] = difference[25] ? 25'd0 : difference[24:0];
+    for (int unit = 0; unit < 8; unit++) begin
+      bound_operand[unit] = second_half_copy_q[unit] ? sum_q[unit+8] : sum_q[unit];
+      difference          = 26'(bound_operand[unit]) - 26'(match_a)
+                          - 26'(bound_operand[unit] >> match_shift);
+      low_next[unit]      = difference[25] ? 25'd0 : difference[24:0];
     end
   end
 
   clock_gate u_bound_gate (
     .clk         (clk),
-    .enable      (valid_q[2]),
+    .enable      (valid_q[2] || valid_q[3]),
     .test_enable (scan_en),
     .gated_clk   (bound_clk)
   );
 
   always_ff @(posedge bound_clk) begin
-    sum_copy_q <= sum_q;
-    low_q      <= low_next;
+    low_q <= low_next;
   end
 
   assign cluster_valid  = valid_q[2];

@@ -10,10 +10,10 @@ module match_matrix #(
   input  logic                         bound_valid,
   input  logic [15:0]                  front_present,
   input  logic [399:0]                 front_sum,
-  input  logic [399:0]                 front_low,
+  input  logic [199:0]                 front_low,
   input  logic [15:0]                  back_present,
   input  logic [399:0]                 back_sum,
-  input  logic [399:0]                 back_low,
+  input  logic [199:0]                 back_low,
   input  logic                         sort_valid,
   input  logic [CLUSTERS*4-1:0]        front_index,
   input  logic [CLUSTERS*4-1:0]        back_index,
@@ -22,21 +22,21 @@ module match_matrix #(
 );
 
   logic [15:0][24:0] front_sum_slot;
-  logic [15:0][24:0] front_low_slot;
   logic [15:0][24:0] back_sum_slot;
-  logic [15:0][24:0] back_low_slot;
+  logic [7:0][24:0]  front_low_half;
+  logic [7:0][24:0]  back_low_half;
   logic [CLUSTERS-1:0][3:0] front_position;
   logic [CLUSTERS-1:0][3:0] back_position;
 
   logic              second_half_q;
-  logic [7:0]        half_present;
-  logic [7:0][24:0]  half_sum;
-  logic [7:0][24:0]  half_low;
-  logic [7:0][15:0]  test;
+  logic [7:0][15:0]  front_met;
+  logic [7:0][15:0]  back_met;
+  logic [15:0][15:0] front_met_rows;
+  logic [15:0][15:0] back_met_rows;
+  logic [15:0][15:0] test;
   logic [CLUSTERS-1:0][15:0] front_row;
   logic [CLUSTERS-1:0][CLUSTERS-1:0] sorted;
 
-  logic [15:0][15:0] test_rows;
   logic [CLUSTERS-1:0][CLUSTERS-1:0] sorted_q;
   logic matrix_valid_q;
 
@@ -44,14 +44,15 @@ module match_matrix #(
   logic       sorted_clk;
 
   assign front_sum_slot = front_sum;
-  assign front_low_slot = front_low;
   assign back_sum_slot  = back_sum;
-  assign back_low_slot  = back_low;
+  assign front_low_half = front_low;
+  assign back_low_half  = back_low;
   assign front_position = front_index;
   assign back_position  = back_index;
 
-  // The sort leaves two cycles for the test, so front slots 0 to 7 are
-  // tested at e_c+5 and slots 8 to 15 at e_c+6 on the same comparators.
+  // The builders deliver the bounds of slots 0 to 7 for e_c+5 and of slots
+  // 8 to 15 for e_c+6, and each half is tested against every sum of the
+  // other side on the same comparators.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_half_q <= 1'b0;
@@ -60,22 +61,13 @@ module match_matrix #(
     end
   end
 
-  always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      half_present[f] = second_half_q ? front_present[f+8] : front_present[f];
-      half_sum[f]     = second_half_q ? front_sum_slot[f+8] : front_sum_slot[f];
-      half_low[f]     = second_half_q ? front_low_slot[f+8] : front_low_slot[f];
-    end
-  end
-
   // |Ef - Eb| <= A + max(Ef >> S, Eb >> S) holds exactly when each sum is
   // at least the other cluster's lower bound.
   always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      for (int b = 0; b < 16; b++) begin
-        test[f][b] = half_present[f] && back_present[b]
-                  && (half_low[f] <= back_sum_slot[b])
-                  && (back_low_slot[b] <= half_sum[f]);
+    for (int unit = 0; unit < 8; unit++) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        front_met[unit][slot] = front_low_half[unit] <= back_sum_slot[slot];
+        back_met[unit][slot]  = back_low_half[unit] <= front_sum_slot[slot];
       end
     end
   end
@@ -88,19 +80,29 @@ module match_matrix #(
       .gated_clk   (test_clk[half])
     );
 
-    logic [7:0][15:0] rows_q;
+    logic [7:0][15:0] front_met_q;
+    logic [7:0][15:0] back_met_q;
 
     always_ff @(posedge test_clk[half]) begin
-      rows_q <= test;
+      front_met_q <= front_met;
+      back_met_q  <= back_met;
     end
 
-    assign test_rows[8*half +: 8] = rows_q;
+    assign front_met_rows[8*half +: 8] = front_met_q;
+    assign back_met_rows[8*half +: 8]  = back_met_q;
   end
 
-  // rows, then columns, into sorted order
+  // both bounds and both clusters present, then rows and columns into
+  // sorted order
   always_comb begin
+    for (int f = 0; f < 16; f++) begin
+      for (int b = 0; b < 16; b++) begin
+        test[f][b] = front_present[f] && back_present[b]
+                  && front_met_rows[f][b] && back_met_rows[b][f];
+      end
+    end
     for (int k = 0; k < CLUSTERS; k++) begin
-      front_row[k] = test_rows[front_position[k]];
+      front_row[k] = test[front_position[k]];
     end
     for (int k = 0; k < CLUSTERS; k++) begin
       for (int m = 0; m < CLUSTERS; m++) begin
