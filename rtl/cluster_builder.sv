@@ -38,7 +38,7 @@ module cluster_builder (
   logic [7:0][24:0]  bound_operand;
   logic [7:0][24:0]  low_next;
 
-  logic [3:0]        valid_q;
+  logic [2:0]        valid_q;
   logic [15:0][24:0] scan1_q;
   logic [15:0]       link1_q;
   logic [15:0][4:0]  strip_q;
@@ -46,6 +46,7 @@ module cluster_builder (
   logic [15:0]       link3_q;
   logic [15:0][24:0] sum_q;
   logic [15:0][24:0] sum_copy_q;
+  logic              second_half_q;
   logic              second_half_copy_q [8];
   logic [7:0][24:0]  low_q;
 
@@ -110,7 +111,7 @@ module cluster_builder (
     if (!rst_n) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[2:0], strip_load};
+      valid_q <= {valid_q[1:0], strip_load};
     end
   end
 
@@ -189,10 +190,12 @@ module cluster_builder (
   // copy of the half select.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      second_half_q <= 1'b0;
       for (int unit = 0; unit < 8; unit++) begin
         second_half_copy_q[unit] <= 1'b0;
       end
     end else begin
+      second_half_q <= valid_q[2];
       for (int unit = 0; unit < 8; unit++) begin
         second_half_copy_q[unit] <= valid_q[2];
       end
@@ -211,7 +214,7 @@ module cluster_builder (
 
   clock_gate u_bound_gate (
     .clk         (clk),
-    .enable      (valid_q[2] || valid_q[3]),
+    .enable      (valid_q[2] || second_half_q),
     .test_enable (scan_en),
     .gated_clk   (bound_clk)
   );
@@ -223,7 +226,7 @@ module cluster_builder (
   assign cluster_valid  = valid_q[2];
   assign cluster_sum    = sum_q;
   assign cluster_strip  = strip_q;
-  assign bound_valid    = valid_q[3];
+  assign bound_valid    = second_half_q;
   assign bound_sum_copy = sum_copy_q;
   assign bound_low      = low_q;
 

@@ -12,7 +12,7 @@ module sample_input (
   // second edge after the core reset are taken while the units behind are
   // still held.
   logic [111:0] sample_q;
-  logic [31:0]  slot_q;
+  logic [3:0]   slot_copy_q [8];
   logic         sync_reg_q;
 
   always_ff @(posedge clk) begin
@@ -21,14 +21,17 @@ module sample_input (
   end
 
   // one slot copy for each lane
-  for (genvar lane = 0; lane < 8; lane++) begin : slot_copy
-    always_ff @(posedge clk) begin
-      slot_q[4*lane +: 4] <= sample_slot;
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      slot_copy_q[lane] <= sample_slot;
     end
   end
 
+  for (genvar lane = 0; lane < 8; lane++) begin : slot_copy
+    assign lane_slot[4*lane +: 4] = slot_copy_q[lane];
+  end
+
   assign lane_sample = sample_q;
-  assign lane_slot   = slot_q;
   assign sync_q      = sync_reg_q;
 
 endmodule
