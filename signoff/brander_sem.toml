@@ -1,5 +1,90 @@
 include = "signoff/brander_sem.limits.toml"
 design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/brander_sem.v"
+def = "build/flow/results/ihp-sg13g2/brander_sem/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/brander_sem/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/brander_sem.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brander_sem.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# scan ports: a fifth of the period outside the block each way, as the
+# specification sets them; chain 0 runs on cfg_clk
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 20]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 20]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 20]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# static through a test, and case-analysed in both modes
+[[timing.port]]
+name = "scan_mode"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# clocks and asynchronous resets: drivers only
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# the functional ports keep their functional budgets in the shift mode, where
+# the specification's limits name only the functional mode
+[[timing.port]]
+name = "sample_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "time_sync"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "event_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -9,3 +94,10 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# scan is stitched by the flow after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after placement"
