@@ -66,12 +66,10 @@ def parse_args():
 
 def load(args):
     db = odb.dbDatabase.create()
-    for index, lef in enumerate(args.lef):
-        if index == 0:
-            ok = odb.read_lef(db, lef)
-        else:
-            ok = odb.read_lef(db, lef)
-        if not ok:
+    for lef in args.lef:
+        # a technology LEF gives no library, only the technology
+        library = odb.read_lef(db, lef)
+        if library is None and db.getTech() is None:
             print("ERROR cannot read", lef)
             sys.exit(2)
     chip = odb.read_def(db.getTech(), args.def_file)
@@ -79,6 +77,10 @@ def load(args):
         print("ERROR cannot read", args.def_file)
         sys.exit(2)
     return db, chip.getBlock()
+
+
+def plain_name(inst):
+    return inst.getName().replace("\\", "")
 
 
 def um(block, value):
@@ -167,7 +169,7 @@ def check_macros(block, core):
     bands = {"south": (0.0, 0.25), "middle": (0.25, 0.75), "north": (0.75, 1.0)}
     halo = int(HALO_UM * block.getDbUnitsPerMicron())
     for inst in macros:
-        name = inst.getName()
+        name = plain_name(inst)
         rule = next((rule for rule in MACRO_RULES if rule[0] in name), None)
         if rule is None:
             fail(f"macro {name} has no rule in the plan")
@@ -229,6 +231,15 @@ def is_flop(master):
     return any(mterm.getSigType() == "CLOCK" or mterm.getName() == "CLK" for mterm in master.getMTerms()) and master.getName().startswith("sg13g2_") and "df" in master.getName()
 
 
+def repeater_kind(inst):
+    name = inst.getMaster().getName()
+    if name.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+        return "buffer"
+    if name.startswith("sg13g2_inv_"):
+        return "inverter"
+    return None
+
+
 def clock_root(inst):
     # walk back from a register's clock pin through buffers, inverters and clock gates to a port
     iterm = inst.findITerm("CLK")
@@ -253,6 +264,28 @@ def clock_root(inst):
     return None
 
 
+def scan_loads(net):
+    # repair puts buffers and inverter pairs into the chains
+    scan_inputs = []
+    ports = []
+    pending = [(net, 0)]
+    while pending:
+        net, inversions = pending.pop()
+        ports += [(bterm.getName(), inversions) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            kind = repeater_kind(inst)
+            if iterm.getMTerm().getName() == "SCD":
+                scan_inputs.append((iterm, inversions))
+            elif kind is not None:
+                output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
+                if output is not None and output.getNet() is not None:
+                    pending.append((output.getNet(), inversions + (kind == "inverter")))
+    return scan_inputs, ports
+
+
 def check_scan(block, trace):
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
@@ -261,31 +294,39 @@ def check_scan(block, trace):
         fail(f"{len(plain)} flip-flops are not scan flip-flops (first: {plain[0]})")
     if not trace:
         return
+
+    # first stages of the synchronizers, by the register name of sync_cell
+    first_stages = {plain_name(inst) for inst in flops if ".stage1_q" in plain_name(inst)}
+    note(f"{len(first_stages)} synchronizer first stages")
+    if not first_stages:
+        fail("no synchronizer first stage found by name (*.stage1_q)")
+
     on_chain = set()
+    lengths = []
     for index in range(SCAN_CHAINS):
         port = block.findBTerm(f"scan_in[{index}]")
-        if port is None:
-            fail(f"scan_in[{index}] missing")
+        if port is None or port.getNet() is None:
+            fail(f"scan_in[{index}] missing or unconnected")
             continue
         net = port.getNet()
         domains = set()
         last = None
         length = 0
-        while net is not None:
-            targets = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SCD"]
-            outputs = [bterm.getName() for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
-            if outputs:
-                if outputs[0] != f"scan_out[{index}]":
-                    fail(f"chain {index} ends at {outputs[0]}")
+        inversions = 0
+        while True:
+            targets, outputs = scan_loads(net)
+            if len(outputs) == 1 and not targets:
+                if outputs[0][0] != f"scan_out[{index}]":
+                    fail(f"chain {index} ends at {outputs[0][0]}")
+                inversions += outputs[0][1]
                 break
-            if len(targets) != 1:
-                fail(f"chain {index} breaks after {length} flops ({len(targets)} scan inputs on one net)")
-                net = None
+            if len(targets) != 1 or outputs:
+                fail(f"chain {index} breaks after {length} flops ({len(targets)} scan inputs, {len(outputs)} outputs)")
                 break
-            flop = targets[0].getInst()
+            inversions += targets[0][1]
+            flop = targets[0][0].getInst()
             if flop.getName() in on_chain:
                 fail(f"chain {index} loops at {flop.getName()}")
-                net = None
                 break
             on_chain.add(flop.getName())
             domains.add(clock_root(flop))
@@ -293,14 +334,21 @@ def check_scan(block, trace):
             length += 1
             q_pin = flop.findITerm("Q")
             net = q_pin.getNet() if q_pin is not None else None
-        if net is None and length == 0:
+            if net is None:
+                fail(f"chain {index} breaks at {flop.getName()}, whose Q is open")
+                break
+        lengths.append(length)
+        if length == 0:
             fail(f"chain {index} is empty")
         wanted = {"cfg_clk"} if index == 0 else {"core_clk"}
         if domains and domains != wanted:
             fail(f"chain {index} holds clock domains {sorted(str(d) for d in domains)}, planned {sorted(wanted)}")
-        if last is not None and "sync" in last.getName() and last.getName().rstrip("]").endswith(("stage_q[0", "first_q")):
-            fail(f"chain {index} ends on a synchronizer's first stage ({last.getName()})")
-        note(f"chain {index}: {length} flops, domains {sorted(str(d) for d in domains)}")
+        if last is not None and plain_name(last) in first_stages:
+            fail(f"chain {index} ends on a synchronizer's first stage ({plain_name(last)})")
+        polarity = ", inverting" if inversions % 2 else ""
+        note(f"chain {index}: {length} flops{polarity}, domains {sorted(str(d) for d in domains)}")
+    if lengths:
+        note(f"chains of {min(lengths)} to {max(lengths)} flops")
     missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
     if missing:
         fail(f"{len(missing)} scan flip-flops on no chain (first: {missing[0]})")
