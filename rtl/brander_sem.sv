@@ -264,6 +264,7 @@ module brander_sem #(
   logic [319:0] front_upper;
   logic         front_bound_valid;
   logic [399:0] front_bound_sum;
+  logic [7:0]   front_bound_present;
   logic [199:0] front_low;
   logic         back_cluster_valid;
   logic [15:0]  back_present;
@@ -271,6 +272,7 @@ module brander_sem #(
   logic [79:0]  back_strip;
   logic [319:0] back_upper;
   logic [399:0] back_bound_sum;
+  logic [7:0]   back_bound_present;
   logic [199:0] back_low;
 
   cluster_builder u_builder_front (
@@ -289,6 +291,7 @@ module brander_sem #(
     .cluster_upper   (front_upper),
     .bound_valid     (front_bound_valid),
     .bound_sum_copy  (front_bound_sum),
+    .bound_present   (front_bound_present),
     .bound_low       (front_low)
   );
 
@@ -311,6 +314,7 @@ module brander_sem #(
     .bound_valid     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .bound_sum_copy  (back_bound_sum),
+    .bound_present   (back_bound_present),
     .bound_low       (back_low)
   );
 
@@ -365,21 +369,21 @@ module brander_sem #(
   match_matrix #(
     .CLUSTERS (CLUSTERS)
   ) u_matrix (
-    .clk           (core_clk),
-    .rst_n         (core_reset_n),
-    .scan_en       (scan_en),
-    .bound_valid   (front_bound_valid),
-    .front_present (front_present),
-    .front_sum     (front_bound_sum),
-    .front_low     (front_low),
-    .back_present  (back_present),
-    .back_sum      (back_bound_sum),
-    .back_low      (back_low),
-    .sort_valid    (front_sort_valid),
-    .front_index   (front_index),
-    .back_index    (back_index),
-    .matrix_valid  (matrix_valid),
-    .compatible    (compatible)
+    .clk                 (core_clk),
+    .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
+    .bound_valid         (front_bound_valid),
+    .front_sum           (front_bound_sum),
+    .front_bound_present (front_bound_present),
+    .front_low           (front_low),
+    .back_sum            (back_bound_sum),
+    .back_bound_present  (back_bound_present),
+    .back_low            (back_low),
+    .sort_valid          (front_sort_valid),
+    .front_index         (front_index),
+    .back_index          (back_index),
+    .matrix_valid        (matrix_valid),
+    .compatible          (compatible)
   );
 
   pair_assigner #(

@@ -3,7 +3,7 @@
 // cluster_strip at e_c+1, and each holds until the next window.
 // cluster_present and cluster_upper follow the strip table directly.
 // bound_low[u] is max(0, sum - A - (sum >> S)) of slot u from e_c+4 and of
-// slot u+8 from e_c+5.
+// slot u+8 from e_c+5, and bound_present[u] is that slot's cluster_present.
 module cluster_builder (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,6 +20,7 @@ module cluster_builder (
   output logic [319:0] cluster_upper,
   output logic         bound_valid,
   output logic [399:0] bound_sum_copy,
+  output logic [7:0]   bound_present,
   output logic [199:0] bound_low
 );
 
@@ -36,6 +37,7 @@ module cluster_builder (
   logic [15:0]       link2;
   logic [15:0][24:0] sum_next;
   logic [7:0][24:0]  bound_operand;
+  logic [7:0]        present_next;
   logic [7:0][24:0]  low_next;
 
   logic [2:0]        valid_q;
@@ -48,6 +50,7 @@ module cluster_builder (
   logic [15:0][24:0] sum_copy_q;
   logic              second_half_q;
   logic              second_half_copy_q [8];
+  logic [7:0]        present_q;
   logic [7:0][24:0]  low_q;
 
   logic stage1_clk;
@@ -206,6 +209,7 @@ module cluster_builder (
     logic [25:0] difference;
     for (int unit = 0; unit < 8; unit++) begin
       bound_operand[unit] = second_half_copy_q[unit] ? sum_q[unit+8] : sum_q[unit];
+      present_next[unit]  = second_half_copy_q[unit] ? cluster_present[unit+8] : cluster_present[unit];
       difference          = 26'(bound_operand[unit]) - 26'(match_a)
                           - 26'(bound_operand[unit] >> match_shift);
       low_next[unit]      = difference[25] ? 25'd0 : difference[24:0];
@@ -220,7 +224,8 @@ module cluster_builder (
   );
 
   always_ff @(posedge bound_clk) begin
-    low_q <= low_next;
+    present_q <= present_next;
+    low_q     <= low_next;
   end
 
   assign cluster_valid  = valid_q[2];
@@ -228,6 +233,7 @@ module cluster_builder (
   assign cluster_strip  = strip_q;
   assign bound_valid    = second_half_q;
   assign bound_sum_copy = sum_copy_q;
+  assign bound_present  = present_q;
   assign bound_low      = low_q;
 
 endmodule

@@ -8,11 +8,11 @@ module match_matrix #(
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic                         bound_valid,
-  input  logic [15:0]                  front_present,
   input  logic [399:0]                 front_sum,
+  input  logic [7:0]                   front_bound_present,
   input  logic [199:0]                 front_low,
-  input  logic [15:0]                  back_present,
   input  logic [399:0]                 back_sum,
+  input  logic [7:0]                   back_bound_present,
   input  logic [199:0]                 back_low,
   input  logic                         sort_valid,
   input  logic [CLUSTERS*4-1:0]        front_index,
@@ -62,12 +62,14 @@ module match_matrix #(
   end
 
   // |Ef - Eb| <= A + max(Ef >> S, Eb >> S) holds exactly when each sum is
-  // at least the other cluster's lower bound.
+  // at least the other cluster's lower bound. Each result is cleared where
+  // the bounded slot holds no cluster, so the two results of a pair also
+  // cover the presence of both clusters.
   always_comb begin
     for (int unit = 0; unit < 8; unit++) begin
       for (int slot = 0; slot < 16; slot++) begin
-        front_met[unit][slot] = front_low_half[unit] <= back_sum_slot[slot];
-        back_met[unit][slot]  = back_low_half[unit] <= front_sum_slot[slot];
+        front_met[unit][slot] = front_bound_present[unit] && front_low_half[unit] <= back_sum_slot[slot];
+        back_met[unit][slot]  = back_bound_present[unit] && back_low_half[unit] <= front_sum_slot[slot];
       end
     end
   end
@@ -92,13 +94,11 @@ module match_matrix #(
     assign back_met_rows[8*half +: 8]  = back_met_q;
   end
 
-  // both bounds and both clusters present, then rows and columns into
-  // sorted order
+  // both bounds met, then rows and columns into sorted order
   always_comb begin
     for (int f = 0; f < 16; f++) begin
       for (int b = 0; b < 16; b++) begin
-        test[f][b] = front_present[f] && back_present[b]
-                  && front_met_rows[f][b] && back_met_rows[b][f];
+        test[f][b] = front_met_rows[f][b] && back_met_rows[b][f];
       end
     end
     for (int k = 0; k < CLUSTERS; k++) begin
