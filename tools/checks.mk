@@ -1,0 +1,60 @@
+POPPY ?= poppy
+EQCHECK_WALL ?= 1800
+
+.PHONY: clock_report scan_shift reset_x eqcheck
+checks: clock_report scan_shift reset_x eqcheck
+
+CHECK_ENV = CHECK_LAYOUT=$(LAST_LAYOUT) CHECK_SDC=$(SDC_FILE) CHECK_PLATFORM_DIR=$(PLATFORM_DIR) \
+            CHECK_TREE=$(LAYOUT_HAS_TREE) CHECK_SPEF=$(if $(filter 6,$(LAYOUT_STAGE)),$(wildcard $(RESULTS)/6_final.spef))
+SLOW_LIBS = $(CELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# DEF and netlist of the last layout, which laypnr alone can read
+$(CHECKS)/layout.def $(CHECKS)/layout.v &: $(CHECKS)/layout.id scripts/write_layout.tcl
+	CHECK_LAYOUT=$(LAST_LAYOUT) CHECK_OUT=$(CHECKS)/layout \
+	  $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/write_layout.tcl > $(CHECKS)/layout.log 2>&1 \
+	  || (tail -20 $(CHECKS)/layout.log; false)
+
+# stage figure: every endpoint of the lanes, sorters and matrix at the slow corner
+$(CHECKS)/stage_timing.rpt: $(CHECKS)/layout.id $(SDC_FILE) scripts/stage_timing.tcl scripts/load_layout.tcl
+	$(CHECK_ENV) CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(CHECKS)/stage_timing \
+	  $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/stage_timing.tcl > $(CHECKS)/stage_timing.log 2>&1 \
+	  || (rm -f $@; tail -20 $(CHECKS)/stage_timing.log; false)
+
+# clock tree at both corners; the SRAM clocks' lead covers their hold at the
+# slow corner, and shrinks with every delay at the fast one
+clock_report: $(CHECKS)/layout.id $(SDC_FILE) scripts/clock_report.tcl scripts/load_layout.tcl
+	status=0; \
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; lead=0.83; \
+	  test $$corner = slow || { libs="$(FAST_LIBS)"; lead=; }; \
+	  $(CHECK_ENV) CHECK_LIBS="$$libs" CHECK_CORNER=$$corner CHECK_LEAST_LEAD=$$lead CHECK_OUT=$(CHECKS)/clock_$$corner \
+	    $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep "^$$corner \|^CLOCK REPORT\|rror" $(CHECKS)/clock_$$corner.log; \
+	done; \
+	exit $$status
+
+# netlist simulation with cell models from Liberty, zero delay
+SIM_MODELS = $(CHECKS)/sim/cells.v tb/netlist/clock_gate_cells.v \
+             $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM = timeout 1800 $(POPPY) sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+scan_shift: $(CHECKS)/layout.v $(CHECKS)/chain_lengths.args $(CHECKS)/sim/cells.v tb/netlist/scan_shift_tb.sv tb/netlist/clock_gate_cells.v
+	$(SIM) $(SIM_MODELS) $< tb/netlist/scan_shift_tb.sv --top scan_shift_tb $$(cat $(CHECKS)/chain_lengths.args) \
+	  > $(CHECKS)/sim/scan_shift.log 2>&1; status=$$?; \
+	  grep -v 'has no time unit' $(CHECKS)/sim/scan_shift.log | tail -24; \
+	  test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(CHECKS)/sim/scan_shift.log
+
+reset_x: $(CHECKS)/layout.v $(CHECKS)/sim/cells.v tb/netlist/reset_x_tb.sv tb/netlist/clock_gate_cells.v
+	$(SIM) $(SIM_MODELS) $< tb/netlist/reset_x_tb.sv --top reset_x_tb $(RESET_X_ARGS) \
+	  > $(CHECKS)/sim/reset_x.log 2>&1; status=$$?; \
+	  tail -6 $(CHECKS)/sim/reset_x.log; \
+	  test $$status -eq 0 && grep -q '^RESET X PASS' $(CHECKS)/sim/reset_x.log
+
+# equivalence of the last netlist and the RTL, with scan held off
+eqcheck: $(CHECKS)/layout.v
+	tools/eqcheck/run.sh $(CHECKS)/eqcheck $< $(DESIGN_NAME) "$(RTL_FILES)" "$(SLOW_LIBS)" \
+	  $(SYNTH_DIR)/stages $(EQCHECK_WALL) $(CHECK_THREADS)
