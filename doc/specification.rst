@@ -123,7 +123,7 @@ The collector holds 64 entries of energy and valid. At close the table is captur
      - cluster sums (prefix sums over strip pairs), lowest strip, upper energy
      - 3
    * - 4 to 6
-     - rank sort; beside it, the lower bounds (at 4) and the match test on unsorted slots (at 5 and 6)
+     - rank sort; beside it, the lower bounds of slots 0 to 7 (at 4) and of slots 8 to 15 (at 5), each half tested against every sum of the other side (at 5 and 6)
      - 3
    * - 7
      - match result put into sorted order
@@ -148,6 +148,32 @@ The collector holds 64 entries of energy and valid. At close the table is captur
      - 32
 
 The assigner takes front clusters in sorted order, one a cycle, and gives each the first compatible, still unused back cluster in sorted order (a priority encoder over the front row masked by the used set). Pair k is written at e_c + 14 + k, and the commit follows the last slot whether it was used or not, so L does not depend on the pair count. The RTL carries an assertion that every record commits exactly L cycles after its close.
+
+Registers duplicated for fanout
+-------------------------------
+
+A register that drives many loads across the layout is duplicated in the RTL, and synthesis keeps equal registers. Every copy is named ``<signal>_copy_q``, indexed by copy, so that the flow and the project's duplicates report can find each group. The report lists each group with the fanout of every copy and of the single register it replaces, measured in the placed and routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - copies
+     - serves
+   * - ``u_reg_bridge.cfg_write_copy_q``, ``cfg_read_copy_q``, ``cfg_addr_copy_q``, ``cfg_wdata_copy_q``
+     - one a lane
+     - the register bus, registered once on the way to each lane
+   * - ``u_sample_input.slot_copy_q``
+     - one a lane
+     - the slot index at each lane
+   * - ``u_builder_front.sum_copy_q``, ``u_builder_back.sum_copy_q``
+     - one
+     - the cluster sums at the match test, beside the sums that go to the sorter
+   * - ``u_builder_front.second_half_copy_q``, ``u_builder_back.second_half_copy_q``
+     - one a bound unit
+     - the half select of each of the eight shared bound units
+
+The window strobe and the sorted lists have no copies: at placement the window strobe drove 7 loads, and each sorted index bit 5.
 
 Event buffer
 ------------
