@@ -677,12 +677,17 @@ def clusters():
     # the first front takes the highest compatible back, not the closest
     windows.append([small(0, 4, 10000), small(0, 8, 9600), small(1, 6, 10600), small(1, 9, 9500)])
 
+    # sixteen clusters a side within a few keV of each other, so every bit of every sort key decides
+    windows.append(near_ties(case, zero_strips))
+
     start = 20
     for window in windows:
         for side, strip, (kind, energy) in window:
             if kind == "big":
                 low = case.strip_channel(side, strip, model.LOW)
                 heights = (20 * model.SAMPLE_MAX, min(round(energy / 63), model.SAMPLE_MAX - case.baseline[low]))
+            elif kind == "height":
+                heights = (energy, max(energy * 2 // 63, 1))
             else:
                 heights = (energy // 2, max(energy // 63, 1))
             case.strip_pulse(side, strip, start, heights=heights)
@@ -733,6 +738,27 @@ def fraction_edges(case):
         for first, (lower, upper) in ((4, exact), (7, below), (28, (equal, equal))):
             window.append((side, first, ("small", 2 * energies[lower])))
             window.append((side, first + 1, ("small", 2 * energies[upper])))
+    return window
+
+
+def near_ties(case, zero_strips):
+    """Heights on the even strips that give energies from 5000 to 5006 keV, shuffled over the slots."""
+    window = []
+    for side in (0, 1):
+        strips = [strip for strip in range(0, 32, 2) if strip not in zero_strips]
+        targets = case.sequence.shuffle([5000 + step % 7 for step in range(len(strips))])
+        for strip, target in zip(strips, targets):
+            word = case.nominal_word(case.strip_channel(side, strip, model.HIGH))
+            found = {}
+            for height in range(2400, 2620):
+                hit = quiet_hit(case, side, strip, (height, max(height * 2 // 63, 1)))
+                if hit and hit[0] == model.HIGH:
+                    found.setdefault(model.calibrate(word, hit[1]), height)
+            energy = min(found, key=lambda value: (abs(value - target), value))
+            window.append((side, strip, ("height", found[energy])))
+        for strip in zero_strips:
+            if strip % 2 == 0:
+                window.append((side, strip, ("height", 300)))
     return window
 
 
@@ -954,6 +980,70 @@ def warmup_tail():
     return case
 
 
+# full_windows
+
+# One hit a cycle gives a window of W = 16 at most 16 hits, so at most 8 pairs. Even strips of
+# two lanes a side give 8 clusters each, and their hits are written at phases 5, 9, 13 and 17,
+# which keeps the grants without a gap. A strip that hit in one period does not rise through
+# its threshold in the next, so consecutive periods use other lanes.
+FULL_GROUPS = {
+    "front_low": (0, 1),
+    "front_high": (2, 3),
+    "back_low": (4, 5),
+    "back_high": (6, 7),
+}
+FULL_PAIRINGS = [
+    (("front_low", "back_low"), ("front_high", "back_high")),
+    (("front_low", "back_high"), ("front_high", "back_low")),
+]
+FULL_ONE_SIDED = [(("front_low", "front_high"), ("back_low", "back_high")),
+                  (("back_low", "back_high"), ("front_low", "front_high"))]
+
+
+def full_plan(blocks):
+    """Runs of 8-pair windows, each followed by a gap and two windows of 16 clusters on one side."""
+    plan = []
+    for block in range(blocks):
+        plan += list(FULL_PAIRINGS[block % 2]) * 12
+        plan += [()] + list(FULL_ONE_SIDED[block % 2]) + [()]
+    return plan
+
+
+def full_windows():
+    case = Case("full_windows", seed=0xF011)
+    case.all_lanes(rise=1, flat=0, delay=0, pole_zero=(1, 1), scale=(0, 0))
+    case.window = 16
+    sequence = case.sequence
+    case.strips(high=(180, 260, 2, 60), low=(90, 130, 6, 150))
+
+    first = 4
+    planned = []
+    for index, groups in enumerate(full_plan(8)):
+        sides = [0, 0]
+        for group in groups:
+            for lane in FULL_GROUPS[group]:
+                side = lane // 4
+                sides[side] += 4
+                for strip_in_lane in range(0, model.STRIPS_PER_LANE, 2):
+                    strip = model.STRIPS_PER_LANE * (lane % 4) + strip_in_lane
+                    case.strip_pulse(side, strip, first + index, sequence.integer(400, 3000))
+        if groups:
+            planned.append(min(sides))
+
+    result = case.build()
+    found = [len(record.pairs) for record in result.records]
+    if found != planned:
+        raise ValueError(f"full_windows pair counts {found}, planned {planned}")
+    if result.fifo_drops or result.duplicates:
+        raise ValueError("full_windows loses hits")
+    if any(len(window.arrivals) != 16 for window in result.windows):
+        raise ValueError("full_windows has a window without a hit in every cycle")
+    intervals = close_intervals(result)
+    case.notes = [f"{found.count(8)} windows of 8 pairs, {found.count(0)} of none,"
+                  f" {intervals.count(16)} of {len(intervals)} close intervals at 16 cycles"]
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -963,6 +1053,7 @@ BUILDERS = {
     "window_max": window_max,
     "fifo_drop": fifo_drop,
     "warmup_tail": warmup_tail,
+    "full_windows": full_windows,
 }
 
 
