@@ -53,6 +53,7 @@ module brander_sem_tb;
   logic [3:0] sample_slot = '0;
   logic time_sync = 1'b0;
   logic event_ready = 1'b1;
+  logic scan_mode = 1'b0;
   logic reg_req = 1'b0;
   logic reg_write = 1'b0;
   logic [11:0] reg_addr = '0;
@@ -81,7 +82,7 @@ module brander_sem_tb;
     .reg_ack,
     .reg_rdata,
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode,
     .scan_in(20'd0),
     .scan_out
   );
@@ -242,7 +243,15 @@ module brander_sem_tb;
   longint stimulus_end_period = 0;
   logic [13:0] baseline [128];
 
-  always @(posedge core_clk) core_edge++;
+  realtime core_edge_time = 0.0;
+  realtime cfg_rise_time = 0.0;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge cfg_clk) cfg_rise_time = $realtime;
 
   function automatic void apply_stimulus(input longint period);
     while (stimulus_next < stimulus_count && longint'(stimulus_line[stimulus_next][43:24]) <= period) begin
@@ -744,14 +753,177 @@ module brander_sem_tb;
     wait_core_cycles(200);
     check_all_received();
     check_status_counters(expected_records, dropped_flags, 1'b0);
-    report_latency();
   endtask
 
   task automatic run_vector_case(input string name, input bit measure_interval);
     load_case(name);
     run_loaded_case();
+    report_latency();
     if (measure_interval)
       report_interval();
+  endtask
+
+  // held write timing
+  // The port takes a request at the first cfg_clk edge that sees reg_req, so a
+  // write cannot be performed before that edge, and a flat-top sample taken
+  // ahead of it must keep the old SCALE. The pulses are driven here, outside
+  // any case, on the strip in slots 12 and 13 of every lane.
+  localparam int HIT_TO_WINDOW = 27;
+  localparam int TIMING_SLOT = 12;
+  localparam int TIMING_DECAY = 3;
+
+  // waits until just after the edge, so that the edge count is settled
+  task automatic wait_past_edge(input longint target);
+    while (core_edge < target) begin
+      @(posedge core_clk);
+      #(0.5);
+    end
+  endtask
+
+  function automatic realtime edge_time(input longint edge_number);
+    return core_edge_time + core_period_ns * real'(edge_number - core_edge);
+  endfunction
+
+  function automatic realtime next_cfg_rise(input realtime after);
+    return cfg_rise_time + CFG_PERIOD_NS * ($floor((after - cfg_rise_time) / CFG_PERIOD_NS) + 1.0);
+  endfunction
+
+  // one pulse on each lane, starting at a period's first edge
+  task automatic drive_strip_pulses(input longint start_edge);
+    longint numerator [16];
+    longint denominator;
+    int channel;
+    bit active;
+    foreach (numerator[index])
+      numerator[index] = (index % 2 == 0) ? 300 + 40 * (index / 2) : (300 + 40 * (index / 2)) / 8;
+    denominator = 1;
+    wait_past_edge(start_edge - 1);
+    do begin
+      active = 1'b0;
+      foreach (numerator[index]) begin
+        channel = 16 * (index / 2) + TIMING_SLOT + index % 2;
+        if (numerator[index] >= denominator) begin
+          channel_value[channel] = baseline[channel] + 14'(numerator[index] / denominator);
+          numerator[index] *= TIMING_DECAY;
+          active = 1'b1;
+        end else begin
+          channel_value[channel] = baseline[channel];
+        end
+      end
+      denominator *= TIMING_DECAY + 1;
+      wait_past_edge(core_edge + 16);
+    end while (active);
+  endtask
+
+  // the first period start from which the flat-top sample falls between lowest_ns and
+  // highest_ns ahead of a cfg_clk edge
+  function automatic longint timed_start(input longint earliest, input longint flat_top_offset,
+                                         input real lowest_ns, input real highest_ns);
+    longint start;
+    realtime ahead;
+    start = earliest;
+    while ((start - slot_origin) % 16 != 0)
+      start++;
+    for (int tries = 0; tries < 64; tries++) begin
+      ahead = next_cfg_rise(edge_time(start + flat_top_offset)) - edge_time(start + flat_top_offset);
+      if (ahead >= lowest_ns && ahead <= highest_ns)
+        return start;
+      start += 16;
+    end
+    fail($sformatf("no period start puts the flat-top sample %0.0f to %0.0f ns ahead of a cfg_clk edge", lowest_ns, highest_ns));
+    return start;
+  endfunction
+
+  // drives the pulses, with a SCALE write to one lane (none for a negative lane) that the port
+  // takes at the first cfg_clk edge after the flat-top sample, and returns the record
+  task automatic timed_scale_trial(input longint start_edge, input longint flat_top_offset, input int lane,
+                                   input logic [31:0] scale_value, output logic [63:0] record [$]);
+    realtime request_time;
+    int first_word;
+    int pairs;
+    logic [31:0] unused;
+    bit completed;
+    first_word = received_count;
+    fork
+      drive_strip_pulses(start_edge);
+      if (lane >= 0) begin
+        wait_past_edge(start_edge + flat_top_offset - 8);
+        request_time = next_cfg_rise(edge_time(start_edge + flat_top_offset)) - CFG_PERIOD_NS + CFG_DRIVE_NS;
+        #(request_time - $realtime);
+        reg_access(1'b1, scale_address(lane), scale_value, 1'b1, 1'b0, unused, completed);
+        if (!completed)
+          fail($sformatf("timed SCALE write to lane %0d was not acknowledged", lane));
+      end
+    join
+    wait_periods(12);
+    record.delete();
+    pairs = (received_count > first_word) ? int'(received_word[first_word][62:58]) : 0;
+    for (int cycle = 0; cycle < 400 && received_count < first_word + 1 + pairs; cycle++)
+      @(posedge core_clk);
+    for (int word = first_word; word < received_count; word++)
+      record.push_back(received_word[word]);
+    if (record.size() != 5 || !record[0][63] || record[0][62:58] != 5'd4)
+      fail($sformatf("timed SCALE trial from edge %0d: %0d words instead of a record of 4 pairs", start_edge, record.size()));
+  endtask
+
+  function automatic bit same_pairs(input logic [63:0] first [$], input logic [63:0] second [$]);
+    if (first.size() != second.size())
+      return 1'b0;
+    for (int word = 1; word < first.size(); word++)
+      if (first[word] !== second[word])
+        return 1'b0;
+    return first.size() > 0 && first[0][62:54] === second[0][62:54];
+  endfunction
+
+  task automatic check_scale_timing();
+    logic [31:0] scale_old [8];
+    logic [63:0] reference [$];
+    logic [63:0] record [$];
+    longint flat_top;
+    longint flat_top_offset;
+    longint start;
+    real ahead [2][2];
+    hold_baseline();
+    for (int lane = 0; lane < 8; lane++)
+      read_register(scale_address(lane), scale_old[lane]);
+    write_register(MATCH_A, 32'h01FF_FFFF);
+    restart_stream(STREAM_COLLECT);
+
+    // the reference record, and from its time stamp the low-gain flat-top sample of the first hit
+    start = timed_start(core_edge + 32, 0, 0.0, CFG_PERIOD_NS);
+    timed_scale_trial(start, 0, -1, 32'h0, reference);
+    if (reference.size() == 0)
+      return;
+    flat_top = sync_edge + longint'(reference[0][47:0]) - HIT_TO_WINDOW;
+    flat_top_offset = flat_top - start;
+    if ((flat_top - slot_origin) % 16 != TIMING_SLOT + 1)
+      fail($sformatf("the reference window opened at edge %0d, not %0d edges after a low-gain sample of slot %0d",
+                     sync_edge + longint'(reference[0][47:0]), HIT_TO_WINDOW, TIMING_SLOT + 1));
+
+    // SCALE writes that the port takes 2 to 30 ns after the flat-top sample
+    ahead = '{'{2.0, 12.0}, '{12.0, 30.0}};
+    for (int lane = 0; lane < 8; lane++) begin
+      foreach (ahead[index]) begin
+        start = timed_start(core_edge + 32, flat_top_offset, ahead[index][0], ahead[index][1]);
+        timed_scale_trial(start, flat_top_offset, lane, scale_old[lane] + 32'h1, record);
+        if (!same_pairs(record, reference))
+          fail($sformatf("SCALE write to lane %0d taken %0.0f to %0.0f ns after the flat-top sample changed the record",
+                         lane, ahead[index][0], ahead[index][1]));
+        write_register(scale_address(lane), scale_old[lane]);
+        wait_periods(4);
+      end
+    end
+
+    // the same writes well ahead of the pulses change the record
+    for (int lane = 0; lane < 8; lane++)
+      write_register(scale_address(lane), scale_old[lane] + 32'h1);
+    wait_periods(4);
+    start = timed_start(core_edge + 32, 0, 0.0, CFG_PERIOD_NS);
+    timed_scale_trial(start, 0, -1, 32'h0, record);
+    if (same_pairs(record, reference))
+      fail("SCALE writes ahead of the pulses left the record unchanged");
+    for (int lane = 0; lane < 8; lane++)
+      write_register(scale_address(lane), scale_old[lane]);
   endtask
 
   function automatic logic [31:0] sweep_value(input int step);
@@ -843,6 +1015,15 @@ module brander_sem_tb;
                         $sformatf("THRESHOLD of lane %0d slot %0d", lane, slot));
     end
 
+    // a later SCALE write must leave the last threshold written alone
+    for (int lane = 0; lane < 8; lane++)
+      write_register(scale_address(lane), 32'(7 - lane) << 8 | 32'(lane + 17));
+    for (int lane = 0; lane < 8; lane++) begin
+      expect_register(scale_address(lane), 32'(7 - lane) << 8 | 32'(lane + 17), $sformatf("SCALE of lane %0d rewritten", lane));
+      expect_register(threshold_address(lane, 15), (32'h0002_5000 + 32'(16 * lane + 15) * 32'h0000_0811) & 32'h0003_FFFF,
+                      $sformatf("THRESHOLD of lane %0d slot 15 after a SCALE write", lane));
+    end
+
     // storing rules of SHAPE
     begin
       logic [31:0] shapes [9];
@@ -888,6 +1069,25 @@ module brander_sem_tb;
     expect_register(cal_address(0, 0), cal_pattern(0, 0), "cal_ram bank 0 after a bank 1 write");
     expect_register(cal_address(1, 0), 32'h7E57_0BAD, "cal_ram bank 1 with bank 1 active");
     expect_register(cal_address(1, 127), cal_pattern(1, 127), "cal_ram bank 1 with bank 1 active");
+
+    // scan_mode holds both resets released
+    write_register(MATCH_S, 32'h0000_0015);
+    expect_register(STATUS, 32'h0, "warm-up over before the resets under scan_mode");
+    align_to_cfg_clk();
+    scan_mode = 1'b1;
+    #(20.0);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(120.0);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+    scan_mode = 1'b0;
+    expect_register(MATCH_S, 32'h0000_0015, "MATCH_S after resets under scan_mode");
+    expect_register(STATUS, 32'h0, "no warm-up after resets under scan_mode");
+    expect_register(CAL_BANK, 32'h1, "CAL_BANK after resets under scan_mode");
+    expect_register(scale_address(6), 32'h0000_0101, "SCALE of lane 6 after resets under scan_mode");
 
     // status counters clear on a write
     write_register(FIFO_DROPS, 32'h1234_5678);
@@ -1167,6 +1367,7 @@ module brander_sem_tb;
 
     // the whole case again after the core reset
     run_loaded_case();
+    report_latency();
   endtask
 
   // back-pressure until windows drop, then a random stream
@@ -1280,11 +1481,6 @@ module brander_sem_tb;
   endtask
 
   task automatic run_backpressure(input string name);
-    logic [31:0] dropped_so_far;
-    int accepted;
-    int dropped;
-    bit whole;
-    longint quiet_from;
     load_case(name);
     if (dropped_flags != 0) begin
       fail($sformatf("case %s drops windows on an always-ready stream, so it cannot show which windows back-pressure drops", name));
@@ -1292,6 +1488,15 @@ module brander_sem_tb;
     end
     configure_case();
     settle_after_configuration();
+    backpressure_pass();
+  endtask
+
+  task automatic backpressure_pass();
+    logic [31:0] dropped_so_far;
+    int accepted;
+    int dropped;
+    bit whole;
+    longint quiet_from;
     restart_stream(STREAM_COLLECT);
     ready_mode = READY_LOW;
     start_traffic();
@@ -1314,8 +1519,23 @@ module brander_sem_tb;
     check_dropped_stream(accepted, dropped, whole);
     if (whole)
       check_status_counters(accepted, dropped, 1'b1);
-    if (latency_count > 0)
-      report_latency();
+  endtask
+
+  // windows of 8 pairs every 16 cycles, the most that one hit a cycle gives, first on an
+  // always-ready stream and then under back-pressure
+  task automatic run_full_windows();
+    load_case("full_windows");
+    if (dropped_flags != 0)
+      fail("case full_windows drops windows on an always-ready stream");
+
+    // the new baselines step every channel, which live lanes would take as pulses, so a core
+    // reset puts every lane into warm-up first
+    pulse_core_reset(10.0 * core_period_ns);
+    wait_core_cycles(4);
+    run_loaded_case();
+    hold_baseline();
+    wait_periods(SETTLE_PERIODS);
+    backpressure_pass();
   endtask
 
   initial begin
@@ -1328,13 +1548,29 @@ module brander_sem_tb;
     power_on_reset();
     case (test_name)
       "workload": run_vector_case(test_name, 1'b1);
-      "latency", "range", "clusters", "clamp", "window_max", "fifo_drop", "warmup_tail": run_vector_case(test_name, 1'b0);
+      "latency": begin
+        load_case(test_name);
+        run_loaded_case();
+        check_scale_timing();
+        report_latency();
+      end
+      "range", "clusters", "clamp", "window_max", "fifo_drop", "warmup_tail": run_vector_case(test_name, 1'b0);
       "registers": run_registers();
       "resets": begin
         run_access_resets();
         run_traffic_resets((case_name == "") ? "latency" : case_name);
       end
-      "backpressure": run_backpressure((case_name == "") ? "workload" : case_name);
+      "backpressure": begin
+        if (case_name != "") begin
+          run_backpressure(case_name);
+          if (latency_count > 0)
+            report_latency();
+        end else begin
+          run_backpressure("workload");
+          run_full_windows();
+          report_latency();
+        end
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
