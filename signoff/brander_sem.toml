@@ -86,6 +86,11 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+[[coverage.exclude]]
+module = "reg_bridge"
+text = ["default:       ;"]
+reason = "the configuration clock runs only for writes to WINDOW, MATCH_A, MATCH_S and SAT_CODE, which have items of their own, and in the first cycle after reset, when cfg_write is still low; scan_en, the gate's other input, is 0 in functional mode"
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
