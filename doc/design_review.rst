@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Windows every 16 cycles with 16 pairs and an always-ready stream: the reader yields to the writer, and windows are accepted only every 24 to 27 cycles.
      - moderate
      - The sustained limit is 14 pairs a window at W = 16; fuller windows are buffered and dropped whole when the buffer is full.
-     - ``workload`` (interval figure); ``backpressure`` (drop rule)
+     - ``workload`` (interval figure, 16.0 cycles); ``backpressure`` (the ``full_windows`` case, a hit every cycle and 8 pairs a window, the most the pins can give, on a ready and then a stalled stream: drop rule). A window of 15 or 16 pairs cannot reach the pairing from the pins at W = 16.
    * - R1
      - With R = 16, F = 16 and M = 400, a shaping write during a 5,000-count tail left s offset by 32 x (-80,000) after the tail decayed (the channel rested at -399 counts) until the next warm-up, because the x history was kept while a was zeroed.
      - serious
