@@ -1,4 +1,5 @@
 THREADS ?= 8
+SIGNOFF_THREADS ?= 8
 WORK_HOME ?= $(CURDIR)/build/flow
 
 include flow/config.mk
@@ -19,9 +20,10 @@ include tools/tools.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK_HOME) NUM_CORES=$(THREADS) $(ORFS_TOOLS)
 FLOW_DONT_USE = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
+STAGE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
 
-.PHONY: synth floorplan place flow clean_flow
-flow: place
+.PHONY: synth floorplan place cts grt route final gds flow ci early check_floorplan signoff clean_flow
+flow: gds
 
 # synthesis
 synth: $(SYNTH_DIR)/area.txt
@@ -38,24 +40,92 @@ $(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py
 	  --macro-lef $(ADDITIONAL_LEFS) --out $(FLOORPLAN_DIR) $(if $(CORE_SIZE),--core $(CORE_SIZE))
 
 $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(SDC_FILE) flow/config.mk flow/tracks.tcl \
-                            flow/fastroute.tcl flow/pdn.tcl flow/scan.tcl flow/post_floorplan.tcl
+                            flow/fastroute.tcl flow/pdn.tcl flow/scan.tcl flow/regions.tcl flow/post_floorplan.tcl
 	$(ORFS) do-yosys do-1_synth do-floorplan
 
 # placement
-place: $(REPORTS)/place_paths.txt $(WORK_HOME)/place.png
+place: $(REPORTS)/3_place_summary.txt $(WORK_HOME)/place.png
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/post_detail_place.tcl
 	$(ORFS) do-place
 
-$(REPORTS)/place_paths.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl flow/path_groups.py
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing STAGE=3_place
-	python3 flow/path_groups.py $(REPORTS)/3_place_paths.rpt > $@
-	cp $(RESULTS)/3_place.def $(WORK_HOME)/3_place.def
+$(REPORTS)/3_place_summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl flow/path_groups.py
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=3_place_timing STAGE=3_place PARASITICS=placement
+	python3 flow/path_groups.py $(REPORTS)/3_place_paths.rpt > $(REPORTS)/3_place_groups.txt
+	cat $@ $(REPORTS)/3_place_groups.txt
+
+$(WORK_HOME)/place.png: $(REPORTS)/3_place_summary.txt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
+	  DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$@ \
+	  openroad -no_init -exit flow/picture.tcl > $(REPORTS)/place_picture.log
+
+# clock tree, with the SRAM clock lead and the repair that follows it
+cts: $(REPORTS)/4_cts_summary.txt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/pre_cts.tcl flow/post_cts.tcl
+	$(ORFS) do-cts
+
+$(REPORTS)/4_cts_summary.txt: $(RESULTS)/4_cts.odb flow/report_timing.tcl
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=4_cts_timing STAGE=4_cts PARASITICS=placement
+	cat $@ $(REPORTS)/4_sram_lead.txt
+
+# global route
+grt: $(REPORTS)/5_1_grt_summary.txt
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl
+	$(ORFS) do-5_1_grt
+
+$(REPORTS)/5_1_grt_summary.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_grt_timing STAGE=5_1_grt PARASITICS=global_routing
 	cat $@
 
-$(WORK_HOME)/place.png: $(REPORTS)/place_paths.txt flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$@ \
-	  openroad -no_init -exit flow/picture.tcl > $(REPORTS)/place_picture.log
+# detailed route, then the repair of what routing left and the fill cells
+route: $(REPORTS)/5_route_summary.txt
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(REPORTS)/5_route_summary.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_route_timing STAGE=5_route PARASITICS=extraction
+	cat $@
+
+# final database, DEF, netlist and GDS
+final: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds $(WORK_HOME)/layout.png
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
+
+$(WORK_HOME)/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
+	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/picture.tcl > $(REPORTS)/layout_picture.log
+
+# CI: the flow through detailed routing, held to the router's markers and the
+# slack that signoff/pending lists
+ci: $(REPORTS)/5_route_summary.txt flow/check_route.py
+	python3 flow/check_route.py --summary $< --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending
+
+early: $(RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $< --out build/signoff/early
+
+check_floorplan: $(RESULTS)/3_place.def $(RESULTS)/6_final.def
+	openroad -python -exit scripts/check_floorplan.py -- --def $(RESULTS)/3_place.def \
+	  $(addprefix --lef ,$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --chains
+	openroad -python -exit scripts/check_floorplan.py -- --def $(RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --chains --routed
+
+$(RESULTS)/3_place.def: $(REPORTS)/3_place_summary.txt
+
+# sign-off on a layout rebuilt from the RTL
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out build/signoff/full
 
 clean_flow:
 	rm -rf $(WORK_HOME)

@@ -34,15 +34,29 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # placement
-export PLACE_DENSITY = 0.72
+# the lane band's fill after repair; a higher target let the placer pack
+# the back end's compare arrays well above the back end's mean
+export PLACE_DENSITY = 0.65
+# the placer buffers nothing while the fences stand, since new buffers would
+# have to stay outside them, and the ports get their buffers after it
+export GPL_KEEP_OVERFLOW = 0
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
-# clock tree: the kit's fanout limit of 8 binds the leaves
+# clock tree: the kit's fanout limit of 8 binds the leaves, and the SRAM
+# clock pins get a tree of their own after the register tree
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# repair after routing, then fill cells without decaps, which break Metal1
+# spacing next to the rails
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

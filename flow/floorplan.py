@@ -20,8 +20,16 @@ CORE_MARGIN_Y = 11.34
 CORRIDOR_MIN = 100.0
 ROW_B_GAP = 20.16
 CAL_GAP = 80.0
+CAL_FRINGE = 60.0
 HALO = 10.0
+PIN_STRIP = 30.0
+PIN_STRIP_DENSITY = 50
+REGION_UTILIZATION = 0.55
+COMPARE_UTILIZATION = 0.45
 PIN_PITCH = 0.48
+STRAP_OFFSET = 20.0
+STRAP_PITCH = 30.0
+STRAP_CLEARANCE = 10.0
 PIN_CLEARANCE = 5.0
 
 HISTORY_RAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -129,6 +137,7 @@ def main():
     scan_delta = 0.0
     flops = 0
     unit_area = {}
+    unit_scan = {}
     macros = {HISTORY_RAM: [], CAL_RAM: [], EVENT_RAM: []}
     for master, name in cells:
         if master in macros:
@@ -145,6 +154,7 @@ def main():
             flops += 1
             scan_width, scan_height = cell_sizes[SCAN_SWAP[master]]
             scan_delta += scan_width * scan_height - area
+            unit_scan[unit] = unit_scan.get(unit, 0.0) + scan_width * scan_height - area
     if len(macros[HISTORY_RAM]) != 8 or len(macros[CAL_RAM]) != 1 or len(macros[EVENT_RAM]) != 2:
         sys.exit("expected 8 history, 1 calibration and 2 event RAMs, found "
                  + ", ".join(f"{len(names)} {master}" for master, names in macros.items()))
@@ -188,28 +198,29 @@ def main():
 
     # macro places in core coordinates: lower-left corner, orientation
     places = []
-    # each lane pair in its own column; row B keeps its corridor open by
-    # packing each pair against its edge where the columns leave less
+    # each lane pair in its own column; row B gives its corridor all the
+    # width that its edge strips leave, since every bus between the lane band
+    # and the back end goes through it, and packs each pair against its edge
+    # where the columns leave less than the corridor's minimum
     column_width = core_width / 4
     row_a_gap = column_width - history_width
     row_b_packed = row_a_gap < CORRIDOR_MIN
     if row_b_packed:
-        row_b_corridor = core_width - 4 * history_width - 2 * ROW_B_GAP
+        row_b_gap = ROW_B_GAP
     else:
-        row_b_corridor = row_a_gap
+        row_b_gap = row_a_gap
+    row_b_corridor = core_width - 4 * history_width - 2 * row_b_gap - 2 * ROW_B_GAP
+    row_b_x = [ROW_B_GAP, ROW_B_GAP + history_width + row_b_gap,
+               core_width - ROW_B_GAP - 2 * history_width - row_b_gap, core_width - ROW_B_GAP - history_width]
     history = sorted(macros[HISTORY_RAM], key=lane_of)
     for name in history:
         lane = lane_of(name)
         column = lane % 4
-        x = column * column_width + row_a_gap / 2
         if lane < 4:
+            x = column * column_width + row_a_gap / 2
             places.append((name, x, 0.0, "MX", history_width, history_height))
-            continue
-        if row_b_packed and column < 2:
-            x = column * (history_width + ROW_B_GAP)
-        elif row_b_packed:
-            x = core_width - (4 - column) * history_width - (3 - column) * ROW_B_GAP
-        places.append((name, x, row_b_y, "R0", history_width, history_height))
+        else:
+            places.append((name, row_b_x[column], row_b_y, "R0", history_width, history_height))
     cal_x = (core_width - cal_width) / 2
     cal_y = back_y + CAL_GAP
     places.append((macros[CAL_RAM][0], cal_x, cal_y, "R0", cal_width, cal_height))
@@ -220,10 +231,32 @@ def main():
     places = [(name, snap_down(x, SITE_WIDTH), snap_down(y, ROW_HEIGHT), orient, width, height)
               for name, x, y, orient, width, height in places]
 
+    # a TopMetal1 strap (VDD and VSS alternate every STRAP_PITCH) that runs
+    # along a RAM's side, within a few microns of it, gets vias to the RAM's
+    # Metal5 straps that break the cut rules, so every RAM that is not flush
+    # with the core's edge is moved by up to half a pitch to keep its sides
+    # clear of them
+    def strap_distance(x):
+        phase = (x - STRAP_OFFSET) % STRAP_PITCH
+        return min(phase, STRAP_PITCH - phase)
+
+    def clear_of_straps(x, width):
+        if x <= 0.0 or x + width >= core_width - SITE_WIDTH:
+            return x
+        steps = int(STRAP_PITCH / 2 / SITE_WIDTH)
+        for shift in sorted(range(-steps, steps + 1), key=abs):
+            moved = x + shift * SITE_WIDTH
+            if min(strap_distance(moved), strap_distance(moved + width)) >= STRAP_CLEARANCE:
+                return moved
+        sys.exit(f"no place near x = {x:.2f} keeps a RAM {width} um wide clear of the TopMetal1 straps")
+
+    places = [(name, clear_of_straps(x, width), y, orient, width, height) for name, x, y, orient, width, height in places]
+
     # placement blockages: hard halos round every RAM, soft ones over the
     # channels between RAMs, which carry routes and repair buffers
     hard = [(x - HALO, y - HALO, x + width + HALO, y + height + HALO) for _, x, y, _, width, height in places]
     soft = []
+    channels = []
     row_a = sorted((place for place in places if place[0] in history[:4]), key=lambda place: place[1])
     row_b = sorted((place for place in places if place[0] in history[4:]), key=lambda place: place[1])
     for row in (row_a, row_b):
@@ -232,6 +265,58 @@ def main():
         for west, east in zip(edges, edges[1:]):
             if east[1] - west[1] - west[4] > 2 * HALO:
                 soft.append((west[1] + west[4] + HALO, first[2], east[1] - HALO, first[2] + first[5]))
+                channels.append((max(west[1] + west[4], 0.0), first[2], min(east[1], core_width), first[2] + first[5]))
+
+    # partial blockages in front of every RAM's pin row, which keep room for
+    # the wires into the pins
+    partial = []
+    for name, x, y, orient, width, height in places:
+        if orient == "MX":
+            partial.append((x, y + height + HALO, x + width, y + height + HALO + PIN_STRIP))
+        else:
+            partial.append((x, y - HALO - PIN_STRIP, x + width, y - HALO))
+
+    # fences for global placement: the lane band for the lanes and the units
+    # that serve them, and in the back end the calibrator round its RAM at the
+    # corridor's mouth, the matrix above it in a centre column, front units
+    # west and back units east
+    def expected(unit):
+        return (unit_area.get(unit, 0.0) + unit_scan.get(unit, 0.0)) * (1.0 + TREE_AND_REPAIR)
+
+    # the compare arrays of the sorters and the matrix fill their fences with
+    # their own wires, so they get more room
+    def fence_area(unit):
+        share = COMPARE_UTILIZATION if unit.startswith(("u_sorter", "u_matrix")) else REGION_UTILIZATION
+        return expected(unit) / share
+
+    regions = [("lane_band", (0.0, history_height, core_width, row_b_y),
+                [f"lane[{lane}]" for lane in range(8)] + ["u_sample_input", "u_arbiter", "u_reg_bridge"])]
+    cal_place = next(place for place in places if place[0] == macros[CAL_RAM][0])
+    event_bottom = next(place for place in places if place[0] == west_event)[2]
+    back_bottom = snap(back_y, ROW_HEIGHT)
+    cal_top = snap(cal_place[2] + cal_place[5] + CAL_FRINGE, ROW_HEIGHT)
+    centre = max(fence_area("u_matrix") / (event_bottom - cal_top), cal_width + 2 * CAL_FRINGE)
+    centre_west = snap((core_width - centre) / 2, SITE_WIDTH)
+    centre_east = core_width - centre_west
+    cal_west = snap(cal_place[1] - CAL_FRINGE, SITE_WIDTH)
+    cal_east = snap(cal_place[1] + cal_place[4] + CAL_FRINGE, SITE_WIDTH)
+    regions.append(("calibrator", (cal_west, back_bottom, cal_east, cal_top), ["u_calibrator"]))
+    regions.append(("matrix", (centre_west, cal_top, centre_east, event_bottom), ["u_matrix"]))
+    # the sorters stop short of the event RAMs, whose pin rows face them, and
+    # leave a band for the event buffer's wires into the pins
+    sorter_top = snap_down(event_bottom - HALO - 2 * PIN_STRIP, ROW_HEIGHT)
+    for side, west, east in (("front", 0.0, centre_west), ("back", centre_east, core_width)):
+        builder_top = snap(back_bottom + fence_area(f"u_builder_{side}") / (east - west), ROW_HEIGHT)
+        if sorter_top - builder_top < 4 * HALO:
+            sys.exit(f"no room above the {side} cluster builder for its sorter")
+        sorter_width = snap(fence_area(f"u_sorter_{side}") / (sorter_top - builder_top), SITE_WIDTH)
+        if sorter_width > east - west:
+            sys.exit(f"the {side} sorter is wider than its side of the back end")
+        regions.append((f"builder_{side}", (west, back_bottom, east, builder_top), [f"u_builder_{side}"]))
+        if side == "front":
+            regions.append(("sorter_front", (centre_west - sorter_width, builder_top, centre_west, sorter_top), ["u_sorter_front"]))
+        else:
+            regions.append(("sorter_back", (centre_east, builder_top, centre_east + sorter_width, sorter_top), ["u_sorter_back"]))
 
     die_width = core_width + 2 * CORE_MARGIN_X
     die_height = core_height + 2 * CORE_MARGIN_Y
@@ -284,7 +369,8 @@ def main():
             tcl.write(f"place_macro -macro_name {{{name}}} -location {{{CORE_MARGIN_X + x:.2f} {CORE_MARGIN_Y + y:.2f}}} "
                       f"-orientation {orient} -exact\n")
         tcl.write("\n")
-        for blockages, kind in ((hard, ""), (soft, "\n$blockage setSoft")):
+        for blockages, kind in ((hard, ""), (soft, "\n$blockage setSoft"),
+                                (partial, f"\n$blockage setMaxDensity {PIN_STRIP_DENSITY}")):
             for x1, y1, x2, y2 in blockages:
                 box = " ".join(str(round(value * 1000)) for value in (
                     CORE_MARGIN_X + max(x1, 0), CORE_MARGIN_Y + max(y1, 0),
@@ -295,6 +381,26 @@ def main():
         for name, layer, x, y in pins:
             tcl.write(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.2f} {y:.2f}}} "
                       f"-force_to_die_boundary\n")
+
+    with open(out / "regions.tcl", "w") as tcl:
+        tcl.write("set unit_regions {\n")
+        for name, (x1, y1, x2, y2), units in regions:
+            box = " ".join(f"{value:.2f}" for value in (CORE_MARGIN_X + x1, CORE_MARGIN_Y + y1, CORE_MARGIN_X + x2, CORE_MARGIN_Y + y2))
+            tcl.write(f"  {{{name} {{{box}}} {{{' '.join(units)}}}}}\n")
+        tcl.write("}\n")
+
+    with open(out / "channels.tcl", "w") as tcl:
+        tcl.write("set macro_channels {\n")
+        for x1, y1, x2, y2 in channels:
+            box = " ".join(f"{value:.2f}" for value in (CORE_MARGIN_X + x1, CORE_MARGIN_Y + y1, CORE_MARGIN_X + x2, CORE_MARGIN_Y + y2))
+            tcl.write(f"  {{{box}}}\n")
+        tcl.write("}\n")
+
+    region_utilization = {}
+    for name, (x1, y1, x2, y2), units in regions:
+        blocked = sum(max(0.0, min(x2, x + width + HALO) - max(x1, x - HALO)) * max(0.0, min(y2, y + height + HALO) - max(y1, y - HALO))
+                      for _, x, y, _, width, height in places)
+        region_utilization[name] = round(sum(expected(unit) for unit in units) / ((x2 - x1) * (y2 - y1) - blocked), 3)
 
     summary = {
         "cells": len(cells) - sum(len(names) for names in macros.values()),
@@ -314,11 +420,13 @@ def main():
         "back_end_um": round(back_height, 2),
         "lane_area_um2": round(lane_area),
         "back_area_um2": round(back_area),
+        "regions": {name: [round(value, 2) for value in box] for name, box, _ in regions},
+        "region_utilization": region_utilization,
         "units_um2": {unit: round(area) for unit, area in sorted(unit_area.items(), key=lambda item: -item[1])},
     }
     (out / "floorplan.json").write_text(json.dumps(summary, indent=2) + "\n")
     for key, value in summary.items():
-        if key != "units_um2":
+        if key not in ("units_um2", "regions"):
             print(f"{key:20} {value}")
 
 
