@@ -129,3 +129,12 @@ signoff: gds
 
 clean_flow:
 	rm -rf $(WORK_HOME)
+
+# tests: model self-tests, then sign-off's design and bench checks
+.PHONY: test
+test:
+	python3 -m pytest -q model
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench -j 4 --out build/signoff/test
+
+include scripts/checks.mk
+include tools/checks.mk
