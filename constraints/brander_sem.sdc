@@ -105,9 +105,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports $core_scan_out]
 if {$sdc_mode eq "flow"} {
   # no stage that ends in a lane, sorter or matrix may use more than 85% of
   # the period after routing, which is 1.2 ns of slack beside the 0.25 ns
-  # uncertainty; the flow asks 0.1 ns more for the change from estimated to
-  # extracted wires
-  set_clock_uncertainty -setup 1.55 [get_pins -quiet {lane*/CLK lane*/?_CLK u_sorter_*/CLK u_matrix.*/CLK}]
+  # uncertainty; the flow asks 0.05 ns more, what its extraction still
+  # reads short of sign-off's
+  set_clock_uncertainty -setup 1.5 [get_pins -quiet {lane*/CLK lane*/?_CLK u_sorter_*/CLK u_matrix.*/CLK}]
   # scan_mode is set before a test starts and holds still through it, so its
   # paths through the reset bypass get two periods in the flow
   set_multicycle_path 2 -setup -from [get_ports scan_mode]

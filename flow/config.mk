@@ -51,7 +51,16 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# repair: the SRAMs' inputs need a hold margin; the repairs before routing
+# time on estimated wires, which read about 0.45 ns short of sign-off's
+# extraction on the matrix's longest stage, so they aim at a setup margin
+# and keep load and slew clear of the limits by sign-off's 12% of extra
+# capacitance at the slow corner
 export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
+export CAP_MARGIN = 12
+export SLEW_MARGIN = 12
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl

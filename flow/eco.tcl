@@ -1,6 +1,7 @@
+source $::env(FLOW_DIR)/parasitics.tcl
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-set spef $::env(RESULTS_DIR)/5_2_route.spef
+set stem $::env(RESULTS_DIR)/5_2_route
+read_extracted_parasitics $stem
 
 proc worst_slack {kind} {
   with_output_to_variable text {report_worst_slack -$kind -digits 3}
@@ -8,23 +9,21 @@ proc worst_slack {kind} {
   return $value
 }
 
-proc extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef $spef
-}
-
-extract $spef
 set report [open $::env(REPORTS_DIR)/5_3_eco.txt w]
 set setup [worst_slack max]
 set hold [worst_slack min]
 puts $report "routed: setup $setup ns, hold $hold ns"
 
 # the last misses are mended on the extracted wires, and only the nets that
-# the repair touched are routed again
-if {$setup < 0 || $hold < 0} {
+# the repair touched are routed again; the extraction now matches
+# sign-off's, so the setup margin of the earlier stages is not asked here.
+# The flow clears the hold margin in this stage, so the clock tree's 0.1 ns
+# is given again.
+if {$setup < 0.05 || $hold < 0.1} {
   global_route -start_incremental
-  repair_timing_helper
+  repair_design_helper
+  repair_timing -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100 \
+    {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
@@ -32,7 +31,7 @@ if {$setup < 0 || $hold < 0} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
   }
-  extract $spef
+  read_extracted_parasitics $stem
   puts $report "repaired: setup [worst_slack max] ns, hold [worst_slack min] ns"
 }
 close $report

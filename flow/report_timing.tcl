@@ -10,10 +10,8 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
-    read_spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+    source $::env(FLOW_DIR)/parasitics.tcl
+    read_extracted_parasitics $::env(RESULTS_DIR)/$::env(STAGE)
   }
 }
 

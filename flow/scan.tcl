@@ -114,21 +114,30 @@ proc move_pin {pin net} {
   set old [$pin getNet]
   $pin disconnect
   $pin connect $net
+  if {$old eq "NULL" || $old eq $net || [llength [$old getBTerms]] != 0} {
+    return
+  }
+  set readers 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr readers
+    }
+  }
+
   # a tie cell left without loads goes with its net
-  if {$old ne "NULL" && $old ne $net && [llength [$old getBTerms]] == 0} {
-    set readers 0
-    foreach iterm [$old getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr readers
-      }
+  if {$readers == 0} {
+    set driver [net_driver $old]
+    if {$driver ne "NULL" && [string match {sg13g2_tie*} [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
     }
-    if {$readers == 0} {
-      set driver [net_driver $old]
-      if {$driver ne "NULL" && [string match {sg13g2_tie*} [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-      }
-      odb::dbNet_destroy $old
-    }
+    odb::dbNet_destroy $old
+    return
+  }
+
+  # a net that keeps a scan output's name once the port has left it would
+  # read as a second driver of that port in the written netlist
+  if {[[ord::get_db_block] findBTerm [$old getName]] ne "NULL"} {
+    $old rename "[string map {[ _ ] {}} [$old getName]]_link"
   }
 }
 
