@@ -106,3 +106,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after placement"
+
+# register port: the request and the acknowledge each pass a two-flop
+# synchroniser in the domain that reads them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.state_q[0]", "u_reg_bridge.ack_q"]
+reason = "the four-phase handshake of the register port: the request enters core_clk through u_reg_bridge.u_req_sync and the acknowledge enters cfg_clk through u_reg_port.u_ack_sync"
+
+# the captured address, data and direction stand still from the request
+# until the acknowledge falls, and the core takes them on the synchronised
+# request; the read data stands still under the acknowledge
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.write_q", "u_cfg_reset_sync.u_sync.stage2_q"]
+to = ["u_reg_bridge.cmd_addr_q", "u_reg_bridge.cmd_wdata_q", "u_reg_bridge.cmd_write_q"]
+reason = "held by the register port's handshake and taken by the core only on the synchronised request, as the specification's register port section states"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.rdata_q"]
+to = ["u_reg_port.rdata_q"]
+reason = "held by the core from the acknowledge until the request falls, and taken by the port only on the synchronised acknowledge"
+
+# resets: asserted asynchronously, released through two-flop synchronisers;
+# scan_mode bypasses them, so the entries hold in the functional mode alone
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1_q", "u_core_reset_sync.u_sync.stage2_q", "u_core_reset_in_cfg.u_sync.stage1_q", "u_core_reset_in_cfg.u_sync.stage2_q"]
+modes = ["func"]
+reason = "the core reset, released through its synchroniser in core_clk and brought into cfg_clk through a second one, as the specification's reset section states"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.u_sync.stage1_q", "u_cfg_reset_sync.u_sync.stage2_q"]
+modes = ["func"]
+reason = "the register port's reset, released through its synchroniser in cfg_clk"
