@@ -1,7 +1,7 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, filled to 66% by standard cells and its eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages and the pins. The figures on this page are those of the placement recorded as run 006 in ``runs/``.
+The block is a rectangle 1.6 times as wide as it is tall, filled to 66% by standard cells and its eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 018 in ``runs/``, the layout of the last whole sign-off, rebuilt from the RTL. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
 Outline
 -------
@@ -22,27 +22,51 @@ The scan swap is measured: every flip-flop of the netlist is priced at the area 
    * - quantity
      - value
    * - synthesized standard cells
-     - 138,620 cells, 2,571,903 um²
+     - 134,075 cells, 2,510,139 um²
    * - flip-flops
-     - 30,916
+     - 30,805
    * - scan swap
-     - 448,752 um²
+     - 447,141 um²
    * - tree and repair, 17.5%
-     - 528,615 um²
+     - 517,524 um²
    * - expected placed cells
-     - 3,549,269 um²
+     - 3,474,804 um²
    * - SRAMs
      - 1,554,894 um²
    * - core
-     - 3,517.44 x 2,199.96 um, 7,738,227 um²
+     - 3,492.00 x 2,181.06 um, 7,616,262 um²
    * - die
-     - 3,537.60 x 2,222.64 um
+     - 3,512.16 x 2,203.74 um
    * - expected utilization
      - 66.0%
 
 The core width is snapped to the 0.48 um site and the height to the 3.78 um row. The core lies 10.08 um inside the die on the west and east and 11.34 um on the south and north, which keeps the core's corner on the site and row grid. No supply ring is drawn, so the margin only keeps pins clear of the rows.
 
-Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area of a run after clock tree and repair, and passed to the script as ``CORE_SIZE``.
+Outline at the RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area after clock tree and repair, and passed to the script as ``CORE_SIZE``. In run 018 the tree, the repairs and the repair after routing added 10.3% to the synthesized and scan-swapped area, not 17.5%, so the outline above is 4% larger than the rule gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - after clock tree and repair
+     - after routing and its repair
+   * - standard cells
+     - 164,877 cells, 3,225,787 um²
+     - 170,522 cells, 3,261,725 um²
+   * - utilization in the present core
+     - 62.8%
+     - 63.2%
+   * - core at 66% and 1.6:1
+     - 3,404.16 x 2,128.14 um
+     - 3,417.12 x 2,135.70 um
+   * - die
+     - 3,424.32 x 2,150.82 um, 7,365,096 um²
+     - 3,437.28 x 2,158.38 um, 7,418,956 um²
+
+The outline proposed for the freeze is the second, ``CORE_SIZE`` = 3417.12 2135.70, a die of 7,418,956 um², since the cells after routing are the ones that must fit. The rows of four history RAMs still fit it, with a row B corridor of 297 um. It has not been placed or routed yet: at 66% every band is about 4% fuller than in run 018, where the global route already left 2,406 tracks above the reserved share.
 
 History RAM rows (DR5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -53,7 +77,9 @@ A row of four history RAMs is 4 x 685.49 = 2,741.96 um wide. Row B also needs a 
 
    core width >= 4 x 685.49 + 100 + 2 x 20.16 = 2,882.3 um
 
-where 20.16 um is the least gap kept between the two RAMs of each pair. The script stops if the core is narrower, and the rows must then be planned three to a row. At 3,517.44 um the core passes with 635 um to spare. Each lane pair then gets its own column, a quarter of the core wide (879.4 um), with its RAMs centred in it. The gap between neighbouring RAMs is 193.9 um in both rows, which gives row B a corridor of 193.9 um. Where the columns would leave less than 100 um, the script packs each pair of row B against its own edge to keep the corridor open.
+where 20.16 um is the least gap kept at the row's ends. The script stops if the core is narrower, and the rows must then be planned three to a row. At 3,492.00 um the core passes with 610 um to spare.
+
+Row A gives each lane pair its own column, a quarter of the core wide (873.0 um), with the RAM centred in it, which leaves channels of 187.5 um for the south pins. Row B keeps the same two outer channels and gives its corridor all the width that its end strips leave, 334.7 um, because every bus between the lane band and the back end crosses row B there (run 012). Where the columns would leave less than 100 um, the script packs each pair of row B against its own edge.
 
 Bands
 -----
@@ -70,24 +96,24 @@ Bands
      - 219.77
      - ``history_ram`` of lanes 0 to 3, MX, pins facing north; the south pins in the channels between them
    * - lane band
-     - 219.77 to 986.58
-     - 766.8
-     - lanes i and i+4 in column i, between their own RAMs; sample input at the south channels, hit arbiter at the corridor
+     - 219.77 to 994.67
+     - 774.9
+     - lanes i and i+4 in column i, between their own RAMs; sample input at the south channels, hit arbiter and register bridge at the corridor
    * - row B
-     - 986.58 to 1,206.35
+     - 994.67 to 1,214.44
      - 219.77
      - ``history_ram`` of lanes 4 to 7, R0, pins facing south; the corridor between lanes 5 and 6
    * - back end
-     - 1,206.35 to 2,199.96
-     - 993.6
-     - ``cal_ram`` and calibrator at the corridor's mouth, collector, cluster builders, sorters, matrix, assigner; the two ``event_ram`` in the north-west and north-east corners, R0, pins facing south
+     - 1,214.44 to 2,181.06
+     - 966.6
+     - ``cal_ram`` and calibrator at the corridor's mouth, builders and sorters (front west, back east), matrix at the centre, collector and assigner round them; the two ``event_ram`` in the north-west and north-east corners, R0, pins facing south
 
-The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,194,155 um² at synthesis, and the back end the other 1,377,748 um².
+The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,194,804 um² at synthesis, and the back end the other 1,315,335 um².
 
 Lane band (DR6)
 ~~~~~~~~~~~~~~~
 
-The lanes hold 18,344 flip-flops and the sample input 145. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 44% of the band's 2.70 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 64% after repair, against about 59% in the back end once its RAMs are taken off. The plan's band of about 680 um would have been 72% full, so the band was made 767 um tall, from the measured areas.
+The lanes hold 18,344 flip-flops and the sample input 145. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 43% of the band's 2.71 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 67% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 775 um tall, from the measured areas.
 
 SRAMs
 -----
@@ -103,35 +129,78 @@ SRAMs
    * - ``lane[i].u_lane.u_history.u_macro``, i = 0 to 3
      - RM_IHPSG13_2P_512x32_c2_bm_bist, 685.49 x 219.77 um
      - MX
-     - 96.48, 975.84, 1,855.20, 2,734.56
+     - 94.56, 966.72, 1,839.36, 2,709.60
      - 0
    * - ``lane[i].u_lane.u_history.u_macro``, i = 4 to 7
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - R0
-     - as lane i - 4
-     - 986.58
+     - 9.60, 904.80, 1,924.80, 2,794.56
+     - 994.14
    * - ``u_calibrator.u_cal_ram.u_macro``
      - RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um
      - R0
-     - 1,550.40
-     - 1,285.20
+     - 1,537.44
+     - 1,292.76
    * - ``u_event_buffer.reader[0].u_ram.u_macro``
      - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
      - R0
      - 0
-     - 2,007.18
+     - 1,988.28
    * - ``u_event_buffer.reader[1].u_ram.u_macro``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 2,732.64
-     - 2,007.18
+     - 2,707.20
+     - 1,988.28
 
-The macros' signal pins all lie on their bottom edge on Metal2, so they are placed R0 or MX only, with the pins facing the logic that they serve. The script reads every macro's size and pin row from its LEF file and refuses a macro whose signal pins are not on the bottom edge. The calibration RAM stands 79 um above row B, which leaves room at the corridor's mouth for the calibrator's capture registers and multiplier. The event RAMs are flush with the north edge and the west and east edges.
+The macros' signal pins all lie on their bottom edge on Metal2, so they are placed R0 or MX only, with the pins facing the logic that they serve. The script reads every macro's size and pin row from its LEF file and refuses a macro whose signal pins are not on the bottom edge. The calibration RAM stands 79 um above row B, over the corridor, which leaves room at the corridor's mouth for the calibrator's capture registers and multiplier. The event RAMs are flush with the north edge and the west and east edges. The places in the table include the moves of up to 15 um that keep the RAMs' sides clear of the TopMetal1 straps (see the power grid).
 
 Channels and keep-outs
 ----------------------
 
-Every SRAM has a hard placement blockage 10 um wide all round, so no cell stands within 10 um of a macro. The space between neighbouring RAMs of a row, and between the outer RAMs and the core's edge, carries routing and the pins' wires, and gets a soft blockage: global placement keeps cells out of it, while buffers and repair cells may still be legalized there. The soft blockages cover the three channels and two edge strips of each RAM row, 173.9 um and 86.5 um wide. The macros block Metal1 to Metal4, so only Metal5 crosses them.
+Every SRAM has a hard placement blockage 10 um wide all round, so no cell stands within 10 um of a macro. The space between neighbouring RAMs of a row, and between the outer RAMs and the core's edge, carries routing and the pins' wires, and gets a soft blockage: global placement keeps cells out of it, while buffers and repair cells may still be legalized there. In front of every RAM's pin row, beyond its halo, a strip 30 um deep has a partial blockage that holds cells to 50% density, which keeps room for the wires into the pins. The macros block Metal1 to Metal4, so only Metal5 crosses them.
+
+Placement fences
+----------------
+
+Global placement alone has each unit of the plan held in a fence. The placer keeps a fence's cells inside it and all other cells outside, and it adds no buffers while the fences stand (``GPL_KEEP_OVERFLOW`` = 0), since a new buffer belongs to no fence. After global placement the fences are removed and the ports get their buffers, so that repair, the clock tree and legalization are free to place every cell anywhere. A fence is sized from its units' expected area after repair: to 55% for the builders and the calibrator, and to 45% for the sorters and the matrix, whose arrays of 25-bit compares fill their fences with their own wires (run 012).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fence
+     - units
+     - core box (um)
+     - expected fill
+   * - lane band
+     - the eight lanes, ``u_sample_input``, ``u_arbiter``, ``u_reg_bridge``
+     - 0, 219.77 to 3,492.00, 994.67
+     - 67%
+   * - calibrator
+     - ``u_calibrator``, round its RAM at the corridor's mouth
+     - 1,477.44, 1,213.38 to 2,014.08, 1,470.42
+     - 54%
+   * - matrix
+     - ``u_matrix``, the back end's centre column
+     - 1,080.48, 1,470.42 to 2,411.52, 1,988.28
+     - 45%
+   * - front builder
+     - ``u_builder_front``
+     - 0, 1,213.38 to 1,080.48, 1,651.86
+     - 56%
+   * - front sorter
+     - ``u_sorter_front``
+     - 152.16, 1,651.86 to 1,080.48, 1,916.46
+     - 45%
+   * - back builder
+     - ``u_builder_back``
+     - 2,411.52, 1,213.38 to 3,492.00, 1,651.86
+     - 56%
+   * - back sorter
+     - ``u_sorter_back``
+     - 2,411.52, 1,651.86 to 3,336.48, 1,916.46
+     - 45%
+
+The sorters stop 70 um short of the event RAMs, which leaves a band for the event buffer's wires into the RAMs' pins (run 013). The collector, the assigner, the event buffer, the time counter and the register port have no fence and take the rest of the back end: the collector's strip table lies above the builders, each half by its own side, and the assigner and event buffer along the north edge. The lane band's fence keeps the lanes of row B out of the back end and the back end's units out of the lane band, which had put several hundred needless nets across row B (run 010).
 
 Pins
 ----
@@ -196,24 +265,73 @@ Power grid
      - none, it belongs to the chip
      -
 
-The rails join the TopMetal1 straps by via stacks, and the Metal5 straps join the SRAMs' Metal4 pins below and the TopMetal1 straps above. An SRAM's ``VDD!`` pins cover only the 47 um of the macro next to its pin row and ``VDDARRAY!`` the rest, both on the VDD net, so the Metal5 pitch of 15.12 um puts at least two VDD straps across each. The static drop within 3% on each rail is checked at sign-off.
+The rails join the TopMetal1 straps by via stacks, and the Metal5 straps join the SRAMs' Metal4 pins below and the TopMetal1 straps above. An SRAM's ``VDD!`` pins cover only the 47 um of the macro next to its pin row and ``VDDARRAY!`` the rest, both on the VDD net, so the Metal5 pitch of 15.12 um puts at least two VDD straps across each. The TopMetal1 straps of VDD and VSS alternate every 30 um. Where one runs within a few microns of a RAM's side, its vias to the RAM's Metal5 straps break the TopVia1 cut rules, which the router cannot mend (run 013), so the floorplan script moves every RAM that is not flush with the core's edge by up to 15 um until both of its sides keep 10 um from every strap. The static drop within 3% on each rail is checked at sign-off.
 
 Routing
 -------
 
-Signals use Metal1 to Metal5, Metal1 for the cells' own pins and the global router Metal2 to Metal5. Every routing layer has tracks at 0.48 um across and 0.42 um along the rows, on the cells' grid. The placer's congestion estimate reserves 0.3 of every layer. For global routing the reserve is 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5, because a crowded Metal2 slows detailed routing most.
+Signals use Metal1 to Metal5, Metal1 for the cells' own pins and the global router Metal2 to Metal5. Every routing layer has tracks at 0.48 um across and 0.42 um along the rows, on the cells' grid. The placer's congestion estimate reserves 0.3 of every layer. For global routing the reserve is 0.55 on Metal2, 0.4 on Metal3 and 0.15 on Metal4 and Metal5. A crowded Metal2 slows detailed routing most, so it keeps the largest share; with 0.65 and 0.5 the global route of run 010 left 6,885 tracks above the reserved share, and with 0.5 and 0.35 the route crowded more of the die past what detailed routing fills (run 013).
+
+Antennas are repaired after global routing and again after detailed routing. The rows are filled with ``sg13g2_fill_1`` to ``_8``, without decap cells, whose Metal1 breaks the spacing rule next to the rails.
 
 Scan
 ----
 
-After the floorplan every plain flip-flop is replaced by its scan twin with its scan enable on ``scan_en``. This is done before the power grid is built. After global placement the flip-flops are stitched by place into 20 chains: chain 0 holds the 85 flip-flops clocked by ``cfg_clk``, and chains 1 to 19 split the ``core_clk`` flip-flops into bands of equal count from south to north, each running east along the lower half of its band and back west along the upper half, so that both ends lie by its pins. No chain ends on the first stage of a synchronizer.
+After the floorplan every plain flip-flop is replaced by its scan twin with its scan enable on ``scan_en``. This is done before the power grid is built. After global placement the flip-flops are stitched by place into 20 chains: chain 0 holds the 85 flip-flops clocked by ``cfg_clk``, and chains 1 to 19 split the ``core_clk`` flip-flops into bands of equal count from south to north, each running east along the lower half of its band and back west along the upper half, so that both ends lie by its pins. No chain ends on the first stage of a synchronizer. ``scan_en`` and the resets get buffer trees from the placement repair, under the fanout limit of 8.
+
+Clock tree
+----------
+
+The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, the kit's fanout limit, from ``sg13g2_buf_4``, ``_8`` and ``_16``. No buffer distance is set, since the tree builder buffers long wires itself and a set distance only added levels (run 008). Clock gates are balanced with the rest of the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - sinks
+     - buffers
+     - levels
+     - latency at slow (ns)
+   * - ``core_clk`` registers
+     - 30,720
+     - 5,090
+     - 11 to 13
+     - 2.15 to 2.31
+   * - ``cfg_clk`` registers
+     - 85
+     - 22
+     - 4
+     - 0.73 to 0.76
+   * - SRAM clock pins
+     - 19
+     - 36
+     - 5
+     - 0.94 to 1.01
+
+After the tree the clocks are propagated and the constraints are read again, so that the port budgets count from the registers' mean arrival, and setup and hold are repaired with a hold margin of 0.1 ns, which the SRAMs' inputs need.
 
 SRAM clock lead (DR7)
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
-A history RAM read takes about 7.3 ns to its capture register with the derate and setup, and the RAMs' inputs need 1.03 ns of hold at the slow corner. Every SRAM clock pin therefore gets its clock about 1.0 ns, and never less than 0.83 ns, ahead of the registers round it. Until the tree is built, the flow's constraints give the SRAM clock pins an ideal latency of -1.0 ns, so that placement and repair see the lead. The clock-tree step will build it as follows:
+A history RAM read takes about 7.3 ns to its capture register with the derate and setup, and the RAMs' inputs need 1.03 ns of hold at the slow corner. Every SRAM clock pin therefore gets its clock at least 1.0 ns ahead of the registers round it, never less than 0.83 ns. Until the tree is built, the flow's constraints give the SRAM clock pins an ideal latency of -1.0 ns, so that placement and repair see the lead. The clock-tree step builds it as follows:
 
-1. Before the tree is built, the 19 SRAM clock pins (``A_CLK`` and ``B_CLK`` of the history RAMs, ``A_CLK`` of the others) are taken off ``core_clk``, and the pin latency is removed.
-2. The register tree is built alone, with leaf clusters of at most 8 sinks.
-3. Each RAM's clock pins are hung from the tree net whose arrival is nearest the mean register arrival less 1.0 ns, with one buffer next to the RAM, placed by ``insert_buffer`` with a name of its own.
-4. With the clocks propagated, the lead of every SRAM clock pin is reported against the mean arrival of the capture registers at its pin row, and must lie between 0.83 and 1.2 ns. The SRAM inputs have several nanoseconds of setup slack, so the later data that the lead brings is affordable.
+1. Before the tree is built, the 19 SRAM clock pins (``A_CLK`` and ``B_CLK`` of the history RAMs, ``A_CLK`` of the others) are taken off ``core_clk``, and the register tree is built without them.
+2. A buffer at the clock port drives a net of their own, on which a tree of its own is built. That tree shares only the clock port with the register tree. Hanging the RAMs from the register tree instead gave leads from 0.17 to 1.13 ns, since that tree spends its latency low down (run 008).
+3. The lead of each SRAM is its pin's late arrival less the mean early arrival of the registers within 200 um, at the slow corner, because the derates act on both trees' whole lengths. Until every lead is at least 1.0 ns, an ``sg13g2_buf_4`` is put ahead of the register tree's root.
+
+In run 018 one buffer held back the register tree, and the leads came to 1.036 to 1.094 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
+
+Stage margin
+~~~~~~~~~~~~
+
+No register-to-register stage that ends in a lane, a sorter or the matrix may use more than 85% of the period after routing, which is a setup slack of at least 1.2 ns at the slow corner beside the 0.25 ns uncertainty. The flow's own constraints give those registers' clock pins (and the history RAMs') a setup uncertainty of 1.5 ns, 0.05 ns more for what the flow's extraction still reads short of sign-off's, so that every repair aims at the stage limit there and at the period elsewhere. Sign-off's modes leave the margin out.
+
+Margins
+~~~~~~~
+
+Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88 times it, since the kit's extraction rules are nominal only. On the matrix's longest stage that made 0.45 ns of difference to the flow's nominal timing (run 016). Once the layout is routed, the flow therefore writes a copy of the extracted SPEF file for each corner with the capacitance scaled the same way, and times on those; the result agrees with sign-off's within 0.05 ns. The repairs before routing work on estimated wires, so they aim at a setup slack of 0.3 ns and keep load and slew 12% clear of their limits. Hold is repaired with a margin of 0.1 ns throughout.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.05 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. In run 018 routing left -0.643 ns of setup in the flow's terms, that is with the stage margin, and the repair closed it to +0.030 ns, with hold at +0.101 ns and no router marker.

@@ -9,3 +9,13 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 006,2026-12-21,dde9f16 with lane and calibrator edits uncommitted,synthesis,138620,2571903,,,,,,30916 flip-flops
 006,2026-12-21,dde9f16 with lane and calibrator edits uncommitted,placement,159327,3149977,0.449,0.000,0.109,6552,,setup repair after detailed placement; overflow from a global-route probe
 007,2026-12-21,dde9f16 with CLUSTERS = 8 in a scratch copy,synthesis,131955,2497382,,,,,,CLUSTERS = 8 saves 5714 cells (4.1%); CLUSTERS stays 16
+008,2026-12-21,2a0ad3a with flow edits uncommitted,global route,161788,3255883,0.534,0.000,0.100,6412,,clock tree on run 006's placement: own SRAM tree from the port and one delay buffer at the register tree's root give leads of 1.02 to 1.08 ns; WNS and hold after the tree's repair
+009,2026-12-21,a48a442 with flow edits uncommitted,placement,,,-6.330,-11748.5,,660016,,regions taken as fences kept the sample input and the port and repair buffers out of the lane band; overflow of the first global routes; stopped
+010,2026-12-21,a48a442 with flow edits uncommitted,global route,,,-0.077,-0.513,0.063,2583,,back end fences for global placement only; WNS after placement with the stage margins; 6885 with the reserves of 0.65 and 0.5
+011,2026-12-21,a48a442 with flow edits uncommitted,global route,,,0.043,0.000,0.101,3737,,lane band fence and port buffers after placement; row B's corridor cleared; the sorters' own nets crowd their fences
+012,2026-12-21,a48a442 with flow edits uncommitted,global route,168721,3245659,0.015,0.000,0.098,1408,,sorter and matrix fences at 45%; row B corridor 335 um; 0.1% of the die above what detailed routing fills
+013,2026-12-21,a48a442 with flow edits uncommitted,detailed route,170568,3272677,-0.148,-0.359,0.096,2248,30,sorters stop short of the event RAMs; 0.0% of the die above what detailed routing fills; 30 TopVia1 markers where a strap ran by lane 5's RAM; WNS at global route
+014,2026-12-21,a48a442 with flow edits uncommitted,detailed route,,,-0.092,-1.002,0.090,2177,0,RAM sides 10 um clear of the TopMetal1 straps; WNS in the flow's terms after the repair on the extracted wires (-0.507 before it)
+015,2026-12-21,a48a442 with flow edits uncommitted,GDS,168510,3257273,0.001,0.000,0.088,2198,0,SRAM lead counted after the derates (one delay buffer); WNS in the flow's terms after the repair on the extracted wires (-0.475 before it)
+016,2026-12-21,7ff9d9d,sign-off,168510,3257273,-0.172,-0.542,,2198,0,run 015 rebuilt from the RTL in an empty folder; sign-off WNS and TNS at func/slow; scan outputs' old net names broke the written netlist; stages at 88.8% (sorters) and 89.7% (matrix)
+017,2026-12-21,6b05c06 with flow edits uncommitted,GDS,170522,3261725,0.030,0.000,0.101,2406,0,corner capacitances as sign-off's; repair margins 0.3 ns before routing; WNS in the flow's terms after the repair on the extracted wires (-0.643 before it)
