@@ -119,7 +119,7 @@ reason = "the four-phase handshake of the register port: the request enters core
 # request; the read data stands still under the acknowledge
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.write_q", "u_cfg_reset_sync.u_sync.stage2_q"]
+from = ["u_reg_port.addr_q", "u_reg_port.wdata_q", "u_reg_port.write_q"]
 to = ["u_reg_bridge.cmd_addr_q", "u_reg_bridge.cmd_wdata_q", "u_reg_bridge.cmd_write_q"]
 reason = "held by the register port's handshake and taken by the core only on the synchronised request, as the specification's register port section states"
 
