@@ -15,14 +15,14 @@ set hold [worst_slack min]
 puts $report "routed: setup $setup ns, hold $hold ns"
 
 # the last misses are mended on the extracted wires, and only the nets that
-# the repair touched are routed again; the extraction now matches
-# sign-off's, so the setup margin of the earlier stages is not asked here.
-# The flow clears the hold margin in this stage, so the clock tree's 0.1 ns
+# the repair touched are routed again. The setup margin of 0.2 ns covers
+# what the router's timer still reads short of sign-off's on long wires;
+# the flow clears the hold margin in this stage, so the clock tree's 0.1 ns
 # is given again.
-if {$setup < 0.05 || $hold < 0.1} {
+if {$setup < 0.2 || $hold < 0.1} {
   global_route -start_incremental
   repair_design_helper
-  repair_timing -setup_margin 0.05 -hold_margin 0.1 -repair_tns 100 \
+  repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 \
     {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
   detailed_placement
   global_route -end_incremental
