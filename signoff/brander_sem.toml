@@ -91,6 +91,11 @@ module = "reg_bridge"
 text = ["default:       ;"]
 reason = "the configuration clock runs only for writes to WINDOW, MATCH_A, MATCH_S and SAT_CODE, which have items of their own, and in the first cycle after reset, when cfg_write is still low; scan_en, the gate's other input, is 0 in functional mode"
 
+# the kit's extra rules run on one core and take over an hour at this size;
+# a release leaves them out too
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
