@@ -1,7 +1,7 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, filled to 66% by standard cells and its eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 018 in ``runs/``, the layout of the last whole sign-off, rebuilt from the RTL. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, filled to 66% by standard cells and its eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 019 in ``runs/``, the layout of the last whole sign-off. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
 Outline
 -------
@@ -45,7 +45,7 @@ The core width is snapped to the 0.48 um site and the height to the 3.78 um row.
 Outline at the RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area after clock tree and repair, and passed to the script as ``CORE_SIZE``. In run 018 the tree, the repairs and the repair after routing added 10.3% to the synthesized and scan-swapped area, not 17.5%, so the outline above is 4% larger than the rule gives:
+Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area after clock tree and repair, and passed to the script as ``CORE_SIZE``. In run 019 the tree, the repairs and the repair after routing added 11.0% to the synthesized and scan-swapped area, not 17.5%, so the outline above is 4% larger than the rule gives:
 
 .. list-table::
    :header-rows: 1
@@ -54,19 +54,19 @@ Until the RTL is frozen, the outline follows each synthesis. At the freeze it is
      - after clock tree and repair
      - after routing and its repair
    * - standard cells
-     - 164,877 cells, 3,225,787 um²
-     - 170,522 cells, 3,261,725 um²
+     - 165,785 cells, 3,218,375 um²
+     - 173,514 cells, 3,282,732 um²
    * - utilization in the present core
-     - 62.8%
-     - 63.2%
+     - 62.7%
+     - 63.5%
    * - core at 66% and 1.6:1
-     - 3,404.16 x 2,128.14 um
-     - 3,417.12 x 2,135.70 um
+     - 3,401.76 x 2,128.14 um
+     - 3,424.32 x 2,143.26 um
    * - die
-     - 3,424.32 x 2,150.82 um, 7,365,096 um²
-     - 3,437.28 x 2,158.38 um, 7,418,956 um²
+     - 3,421.92 x 2,150.82 um, 7,359,934 um²
+     - 3,444.48 x 2,165.94 um, 7,460,537 um²
 
-The outline proposed for the freeze is the second, ``CORE_SIZE`` = 3417.12 2135.70, a die of 7,418,956 um², since the cells after routing are the ones that must fit. The rows of four history RAMs still fit it, with a row B corridor of 297 um. It has not been placed or routed yet: at 66% every band is about 4% fuller than in run 018, where the global route already left 2,406 tracks above the reserved share.
+The outline proposed for the freeze is the second, ``CORE_SIZE`` = 3424.32 2143.26, a die of 7,460,537 um² at 65.9%, since the cells after routing are the ones that must fit. The rows of four history RAMs still fit it, with a row B corridor of 301 um. It has not been placed or routed yet: at 66% every band is about 4% fuller than in run 019, where the global route already left 2,233 tracks above the reserved share.
 
 History RAM rows (DR5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -294,19 +294,19 @@ The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, t
      - latency at slow (ns)
    * - ``core_clk`` registers
      - 30,720
-     - 5,090
+     - 5,282
      - 11 to 13
-     - 2.15 to 2.31
+     - 2.27 to 2.42
    * - ``cfg_clk`` registers
      - 85
-     - 22
-     - 4
-     - 0.73 to 0.76
+     - 27
+     - 5
+     - 0.77 to 0.78
    * - SRAM clock pins
      - 19
      - 36
      - 5
-     - 0.94 to 1.01
+     - 0.93 to 1.01
 
 After the tree the clocks are propagated and the constraints are read again, so that the port budgets count from the registers' mean arrival, and setup and hold are repaired with a hold margin of 0.1 ns, which the SRAMs' inputs need.
 
@@ -319,7 +319,7 @@ A history RAM read takes about 7.3 ns to its capture register with the derate an
 2. A buffer at the clock port drives a net of their own, on which a tree of its own is built. That tree shares only the clock port with the register tree. Hanging the RAMs from the register tree instead gave leads from 0.17 to 1.13 ns, since that tree spends its latency low down (run 008).
 3. The lead of each SRAM is its pin's late arrival less the mean early arrival of the registers within 200 um, at the slow corner, because the derates act on both trees' whole lengths. Until every lead is at least 1.0 ns, an ``sg13g2_buf_4`` is put ahead of the register tree's root.
 
-In run 018 one buffer held back the register tree, and the leads came to 1.036 to 1.094 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
+In run 019 one buffer held back the register tree, and the leads came to 1.107 to 1.171 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
 
 Stage margin
 ~~~~~~~~~~~~
@@ -329,9 +329,9 @@ No register-to-register stage that ends in a lane, a sorter or the matrix may us
 Margins
 ~~~~~~~
 
-Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88 times it, since the kit's extraction rules are nominal only. On the matrix's longest stage that made 0.45 ns of difference to the flow's nominal timing (run 016). Once the layout is routed, the flow therefore writes a copy of the extracted SPEF file for each corner with the capacitance scaled the same way, and times on those; the result agrees with sign-off's within 0.05 ns. The repairs before routing work on estimated wires, so they aim at a setup slack of 0.3 ns and keep load and slew 12% clear of their limits. Hold is repaired with a margin of 0.1 ns throughout.
+Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88 times it, since the kit's extraction rules are nominal only. On the matrix's longest stage that made 0.45 ns of difference to the flow's nominal timing (run 016). Once the layout is routed, the flow therefore writes a copy of the extracted SPEF file for each corner with the capacitance scaled the same way, and times on those; the result agrees with sign-off's within 0.05 ns on short wires. The repairs before routing work on estimated wires, so they aim at a setup slack of 0.3 ns and keep load and slew 12% clear of their limits, and wires longer than 800 um get repeaters after placement, since on such wires the router's timer reads the far end's slew well under sign-off's (run 018). The repair after routing aims at 0.2 ns for the same reason. Hold is repaired with a margin of 0.1 ns throughout.
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.05 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. In run 018 routing left -0.643 ns of setup in the flow's terms, that is with the stage margin, and the repair closed it to +0.030 ns, with hold at +0.101 ns and no router marker.
+Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. In run 019 routing left -0.676 ns of setup in the flow's terms, that is with the stage margin, and the repair brought it to -0.070 ns, short of its 0.2 ns aim on the stages into the matrix, with hold at +0.107 ns and no router marker. At sign-off the same layout met setup by 0.031 ns and hold by 0.087 ns.
