@@ -4,8 +4,18 @@ EQCHECK_WALL ?= 1800
 .PHONY: clock_report scan_shift reset_x eqcheck
 checks: clock_report scan_shift reset_x eqcheck
 
+# The flow's extraction of the final layout is nominal. Sign-off times the slow
+# corner at 1.12 times its capacitance and the fast corner at 0.88 times it, so
+# the checks time each corner on a copy scaled the same way.
+FINAL_SPEF := $(if $(filter 6,$(LAYOUT_STAGE)),$(wildcard $(RESULTS)/6_final.spef))
+CORNER_SPEFS := $(if $(FINAL_SPEF),$(CHECKS)/final_slow.spef $(CHECKS)/final_fast.spef)
 CHECK_ENV = CHECK_LAYOUT=$(LAST_LAYOUT) CHECK_SDC=$(SDC_FILE) CHECK_PLATFORM_DIR=$(PLATFORM_DIR) \
-            CHECK_TREE=$(LAYOUT_HAS_TREE) CHECK_SPEF=$(if $(filter 6,$(LAYOUT_STAGE)),$(wildcard $(RESULTS)/6_final.spef))
+            CHECK_TREE=$(LAYOUT_HAS_TREE)
+CORNER_SPEF = CHECK_SPEF=$(if $(FINAL_SPEF),$(CHECKS)/final_$(1).spef)
+
+$(CHECKS)/final_slow.spef $(CHECKS)/final_fast.spef &: $(FINAL_SPEF) flow/scale_spef.py
+	@mkdir -p $(CHECKS)
+	python3 flow/scale_spef.py $(FINAL_SPEF) --corner 1.12 $(CHECKS)/final_slow.spef --corner 0.88 $(CHECKS)/final_fast.spef
 SLOW_LIBS = $(CELL_SLOW_LIB) $(ADDITIONAL_SLOW_LIBS)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
@@ -16,19 +26,19 @@ $(CHECKS)/layout.def $(CHECKS)/layout.v &: $(CHECKS)/layout.id scripts/write_lay
 	  || (tail -20 $(CHECKS)/layout.log; false)
 
 # stage figure: every endpoint of the lanes, sorters and matrix at the slow corner
-$(CHECKS)/stage_timing.rpt: $(CHECKS)/layout.id $(SDC_FILE) scripts/stage_timing.tcl scripts/load_layout.tcl
-	$(CHECK_ENV) CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(CHECKS)/stage_timing \
+$(CHECKS)/stage_timing.rpt: $(CHECKS)/layout.id $(SDC_FILE) scripts/stage_timing.tcl scripts/load_layout.tcl $(CORNER_SPEFS)
+	$(CHECK_ENV) $(call CORNER_SPEF,slow) CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(CHECKS)/stage_timing \
 	  $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/stage_timing.tcl > $(CHECKS)/stage_timing.log 2>&1 \
 	  || (rm -f $@; tail -20 $(CHECKS)/stage_timing.log; false)
 
 # clock tree at both corners; the SRAM clocks' lead covers their hold at the
 # slow corner, and shrinks with every delay at the fast one
-clock_report: $(CHECKS)/layout.id $(SDC_FILE) scripts/clock_report.tcl scripts/load_layout.tcl
+clock_report: $(CHECKS)/layout.id $(SDC_FILE) scripts/clock_report.tcl scripts/load_layout.tcl $(CORNER_SPEFS)
 	status=0; \
 	for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; lead=0.83; \
 	  test $$corner = slow || { libs="$(FAST_LIBS)"; lead=; }; \
-	  $(CHECK_ENV) CHECK_LIBS="$$libs" CHECK_CORNER=$$corner CHECK_LEAST_LEAD=$$lead CHECK_OUT=$(CHECKS)/clock_$$corner \
+	  $(CHECK_ENV) CHECK_SPEF=$(if $(FINAL_SPEF),$(CHECKS)/final_$$corner.spef) CHECK_LIBS="$$libs" CHECK_CORNER=$$corner CHECK_LEAST_LEAD=$$lead CHECK_OUT=$(CHECKS)/clock_$$corner \
 	    $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 \
 	    || status=1; \
 	  grep "^$$corner \|^CLOCK REPORT\|rror" $(CHECKS)/clock_$$corner.log; \
