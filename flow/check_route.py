@@ -36,7 +36,13 @@ def main():
     args = parser.parse_args()
 
     figures = dict(line.split(None, 1) for line in Path(args.summary).read_text().splitlines() if line.strip())
-    markers = Path(args.drc).read_text().count("violation type") if Path(args.drc).exists() else 0
+    # the router writes its report, empty when it left no marker; a missing
+    # report means the route did not end, which is no pass
+    if not Path(args.drc).exists():
+        print(f"FAIL: no router report {args.drc}")
+        print("ROUTE CHECK FAIL")
+        sys.exit(1)
+    markers = Path(args.drc).read_text().count("violation type")
     rows = pending_rows(args.pending)
 
     misses = []
