@@ -147,6 +147,8 @@ The collector holds 64 entries of energy and valid. At close the table is captur
      - commit, L
      - 32
 
+Each sorter ends its sort at e_c+6 with the slot of every position twice: as a 4-bit index, which the assigner reads, and as a one-hot select of 16 bits, which the matrix reads at e_c+7 to put its result into sorted order. The one-hot select takes the decode of the index out of the matrix's sorted-selection stage, which with the binary index used 85.2% of the period at the slow corner after routing (run 020), over the stage limit.
+
 The assigner takes front clusters in sorted order, one a cycle, and gives each the first compatible, still unused back cluster in sorted order (a priority encoder over the front row masked by the used set). Pair k is written at e_c + 14 + k, and the commit follows the last slot whether it was used or not, so L does not depend on the pair count. The RTL carries an assertion that every record commits exactly L cycles after its close.
 
 Registers duplicated for fanout
@@ -173,7 +175,7 @@ A register that drives many loads across the layout is duplicated in the RTL, an
      - one a bound unit
      - the half select of each of the eight shared bound units
 
-The window strobe and the sorted lists have no copies: at placement the window strobe drove 7 loads, and each sorted index bit 5.
+The window strobe and the sorted lists have no copies: at placement the window strobe drove 7 loads, and each sorted index bit 5. The one-hot selects beside the sorted indices are a second encoding, not a copy: see the pairing pipeline above.
 
 Event buffer
 ------------

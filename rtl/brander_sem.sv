@@ -319,11 +319,13 @@ module brander_sem #(
   );
 
   // sorting
-  logic                  front_sort_valid;
-  logic [CLUSTERS*4-1:0] front_index;
-  logic                  front_overflow;
-  logic [CLUSTERS*4-1:0] back_index;
-  logic                  back_overflow;
+  logic                   front_sort_valid;
+  logic [CLUSTERS*4-1:0]  front_index;
+  logic [CLUSTERS*16-1:0] front_select;
+  logic                   front_overflow;
+  logic [CLUSTERS*4-1:0]  back_index;
+  logic [CLUSTERS*16-1:0] back_select;
+  logic                   back_overflow;
 
   cluster_sorter #(
     .CLUSTERS (CLUSTERS)
@@ -336,6 +338,7 @@ module brander_sem #(
     .cluster_sum     (front_sum),
     .sort_valid      (front_sort_valid),
     .sorted_index    (front_index),
+    .sorted_select   (front_select),
     .overflow        (front_overflow)
   );
 
@@ -352,6 +355,7 @@ module brander_sem #(
     .sort_valid      (),
     /* verilator lint_on PINCONNECTEMPTY */
     .sorted_index    (back_index),
+    .sorted_select   (back_select),
     .overflow        (back_overflow)
   );
 
@@ -380,8 +384,8 @@ module brander_sem #(
     .back_bound_present  (back_bound_present),
     .back_low            (back_low),
     .sort_valid          (front_sort_valid),
-    .front_index         (front_index),
-    .back_index          (back_index),
+    .front_select        (front_select),
+    .back_select         (back_select),
     .matrix_valid        (matrix_valid),
     .compatible          (compatible)
   );

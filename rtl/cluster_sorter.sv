@@ -1,17 +1,20 @@
 // sorted_index[4k+3:4k] is the slot of the cluster at position k, largest sum
-// first; loaded at e_c+6 and held until the next window
+// first; sorted_select[16k+j] is set when slot j is at position k, the same
+// order one-hot for the match matrix; both loaded at e_c+6 and held until the
+// next window
 module cluster_sorter #(
   parameter int CLUSTERS = 16
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
-  input  logic                  cluster_valid,
-  input  logic [15:0]           cluster_present,
-  input  logic [399:0]          cluster_sum,
-  output logic                  sort_valid,
-  output logic [CLUSTERS*4-1:0] sorted_index,
-  output logic                  overflow
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   cluster_valid,
+  input  logic [15:0]            cluster_present,
+  input  logic [399:0]           cluster_sum,
+  output logic                   sort_valid,
+  output logic [CLUSTERS*4-1:0]  sorted_index,
+  output logic [CLUSTERS*16-1:0] sorted_select,
+  output logic                   overflow
 );
 
   logic [15:0][24:0] sum;
@@ -19,12 +22,14 @@ module cluster_sorter #(
   logic [15:0][15:0] beats;
   logic [15:0][3:0]  rank;
   logic [CLUSTERS-1:0][3:0] index_next;
+  logic [CLUSTERS-1:0][15:0] select_next;
   logic              overflow_next;
 
   logic [2:0]        valid_q;
   logic [15:0][15:0] beats_q;
   logic [15:0][3:0]  rank_q;
   logic [CLUSTERS-1:0][3:0] index_q;
+  logic [CLUSTERS-1:0][15:0] select_q;
   logic              overflow_q;
 
   logic compare_clk;
@@ -101,13 +106,18 @@ module cluster_sorter #(
     rank_q <= rank;
   end
 
-  // position k takes the slot whose rank is k
+  // position k takes the slot whose rank is k. The matrix selects by the
+  // one-hot form, which spares its sorted-selection stage the decode of the
+  // index: with the binary index that stage used 85.2% of the period at the
+  // slow corner after routing (run 020), over the 85% limit.
   always_comb begin
     index_next    = '0;
+    select_next   = '0;
     overflow_next = 1'b0;
     for (int k = 0; k < CLUSTERS; k++) begin
       for (int j = 0; j < 16; j++) begin
-        if (rank_q[j] == 4'(k)) begin
+        select_next[k][j] = rank_q[j] == 4'(k);
+        if (select_next[k][j]) begin
           index_next[k] = index_next[k] | 4'(j);
         end
       end
@@ -128,11 +138,13 @@ module cluster_sorter #(
 
   always_ff @(posedge select_clk) begin
     index_q    <= index_next;
+    select_q   <= select_next;
     overflow_q <= overflow_next;
   end
 
-  assign sort_valid   = valid_q[2];
-  assign sorted_index = index_q;
-  assign overflow     = overflow_q;
+  assign sort_valid    = valid_q[2];
+  assign sorted_index  = index_q;
+  assign sorted_select = select_q;
+  assign overflow      = overflow_q;
 
 endmodule

@@ -15,8 +15,8 @@ module match_matrix #(
   input  logic [7:0]                   back_bound_present,
   input  logic [199:0]                 back_low,
   input  logic                         sort_valid,
-  input  logic [CLUSTERS*4-1:0]        front_index,
-  input  logic [CLUSTERS*4-1:0]        back_index,
+  input  logic [CLUSTERS*16-1:0]       front_select,
+  input  logic [CLUSTERS*16-1:0]       back_select,
   output logic                         matrix_valid,
   output logic [CLUSTERS*CLUSTERS-1:0] compatible
 );
@@ -25,8 +25,8 @@ module match_matrix #(
   logic [15:0][24:0] back_sum_slot;
   logic [7:0][24:0]  front_low_half;
   logic [7:0][24:0]  back_low_half;
-  logic [CLUSTERS-1:0][3:0] front_position;
-  logic [CLUSTERS-1:0][3:0] back_position;
+  logic [CLUSTERS-1:0][15:0] front_position;
+  logic [CLUSTERS-1:0][15:0] back_position;
 
   logic              second_half_q;
   logic [7:0][15:0]  front_met;
@@ -47,8 +47,8 @@ module match_matrix #(
   assign back_sum_slot  = back_sum;
   assign front_low_half = front_low;
   assign back_low_half  = back_low;
-  assign front_position = front_index;
-  assign back_position  = back_index;
+  assign front_position = front_select;
+  assign back_position  = back_select;
 
   // The builders deliver the bounds of slots 0 to 7 for e_c+5 and of slots
   // 8 to 15 for e_c+6, and each half is tested against every sum of the
@@ -94,7 +94,9 @@ module match_matrix #(
     assign back_met_rows[8*half +: 8]  = back_met_q;
   end
 
-  // both bounds met, then rows and columns into sorted order
+  // both bounds met, then rows and columns into sorted order; each position
+  // selects its slot by the sorters' one-hot form, exactly one bit of which is
+  // set at every position, since the ranks are a permutation of 0 to 15
   always_comb begin
     for (int f = 0; f < 16; f++) begin
       for (int b = 0; b < 16; b++) begin
@@ -102,11 +104,14 @@ module match_matrix #(
       end
     end
     for (int k = 0; k < CLUSTERS; k++) begin
-      front_row[k] = test[front_position[k]];
+      front_row[k] = '0;
+      for (int f = 0; f < 16; f++) begin
+        front_row[k] = front_row[k] | (test[f] & {16{front_position[k][f]}});
+      end
     end
     for (int k = 0; k < CLUSTERS; k++) begin
       for (int m = 0; m < CLUSTERS; m++) begin
-        sorted[k][m] = front_row[k][back_position[m]];
+        sorted[k][m] = |(front_row[k] & back_position[m]);
       end
     end
   end
