@@ -105,6 +105,18 @@ proc chain_tail {chain} {
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
       return $tail
     }
+
+    # a buffer that also drives other loads stays on its net, since moving
+    # its input would move those loads onto the chain
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      return $tail
+    }
     set tail [[$driver getInst] findITerm A]
     set net [$tail getNet]
   }
