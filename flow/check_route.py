@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on router markers or negative slack of the routed layout that signoff/pending does not list."""
+"""Fail on router markers, unrouted nets or negative slack of the routed layout that signoff/pending does not list."""
 
 import argparse
 import fnmatch
@@ -49,6 +49,10 @@ def main():
     print(f"router markers {markers}")
     if markers:
         misses.append(("routing", "rules", f"{markers} router markers"))
+    unrouted = int(figures["unrouted_nets"])
+    print(f"unrouted nets {unrouted}")
+    if unrouted:
+        misses.append(("routing", "nets", f"{unrouted} nets without wires"))
     for kind in ("setup", "hold"):
         for corner in ("slow", "fast"):
             slack = float(figures[f"{kind}_slack_{corner}_ns"])

@@ -56,6 +56,20 @@ foreach scene {slow fast} {
   puts $summary "setup_slack_${scene}_ns [scene_slack max $scene]"
   puts $summary "hold_slack_${scene}_ns [scene_slack min $scene]"
 }
+
+# signal nets with two or more pins and no wire, once the layout is routed
+if {$::env(PARASITICS) eq "extraction"} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts $summary "unrouted_nets $unrouted"
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -digits 3 > ${reports}_paths.rpt
