@@ -138,3 +138,4 @@ test:
 
 include scripts/checks.mk
 include tools/checks.mk
+include tools/views.mk
