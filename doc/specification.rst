@@ -214,3 +214,8 @@ Register port handshake
      -
 
 The captured address, data and direction have no reset and load only in idle, so neither reset can change them while the core uses them. The core request and ``reg_ack`` are cleared by ``cfg_rst_n`` alone. ``reg_bridge`` performs an access once for each rising edge of the synchronized request, raises its acknowledge with the read data held, and drops it when the request falls. A core reset clears the core side, which then serves a request that is still up after the reset as a new one.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline proposed for the freeze is derived in the floorplan description (BRANDER-SEM floorplan, Outline at the RTL freeze).
