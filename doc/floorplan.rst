@@ -1,7 +1,7 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, filled to 66% by standard cells and its eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 019 in ``runs/``, the layout of the last whole sign-off. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 019 in ``runs/``, except where another run is named. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
 Outline
 -------
@@ -45,7 +45,7 @@ The core width is snapped to the 0.48 um site and the height to the 3.78 um row.
 Outline at the RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area after clock tree and repair, and passed to the script as ``CORE_SIZE``. In run 019 the tree, the repairs and the repair after routing added 11.0% to the synthesized and scan-swapped area, not 17.5%, so the outline above is 4% larger than the rule gives:
+Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area after clock tree and repair, and passed to the script as ``CORE_SIZE``. The figures below are from run 021, the first layout of the frozen RTL (133,885 cells and 31,325 flip-flops at synthesis, a core of 3,504.96 x 2,192.40 um by the rule above). The tree, the repairs and the repair after routing added 10.9% to the synthesized and scan-swapped area, not 17.5%, so the present outline is about 4% larger than the rule gives:
 
 .. list-table::
    :header-rows: 1
@@ -54,19 +54,19 @@ Until the RTL is frozen, the outline follows each synthesis. At the freeze it is
      - after clock tree and repair
      - after routing and its repair
    * - standard cells
-     - 165,785 cells, 3,218,375 um²
-     - 173,514 cells, 3,282,732 um²
+     - 3,261,513 um²
+     - 173,829 cells, 3,307,318 um²
    * - utilization in the present core
      - 62.7%
-     - 63.5%
+     - 63.3%
    * - core at 66% and 1.6:1
-     - 3,401.76 x 2,128.14 um
-     - 3,424.32 x 2,143.26 um
+     - 3,417.12 x 2,135.70 um
+     - 3,433.44 x 2,147.04 um
    * - die
-     - 3,421.92 x 2,150.82 um, 7,359,934 um²
-     - 3,444.48 x 2,165.94 um, 7,460,537 um²
+     - 3,437.28 x 2,158.38 um, 7,418,956 um²
+     - 3,453.60 x 2,169.72 um, 7,493,345 um²
 
-The outline proposed for the freeze is the second, ``CORE_SIZE`` = 3424.32 2143.26, a die of 7,460,537 um² at 65.9%, since the cells after routing are the ones that must fit. The rows of four history RAMs still fit it, with a row B corridor of 301 um. It has not been placed or routed yet: at 66% every band is about 4% fuller than in run 019, where the global route already left 2,233 tracks above the reserved share.
+The outline proposed for the freeze is the second, ``CORE_SIZE`` = 3433.44 2147.04, a die of 7,493,345 um², since the cells after routing are the ones that must fit. The rows of four history RAMs fit it (they need 2,882.28 um with the corridor). The back end does not fit it as the fences stand: with the sorters and the matrix fenced at 45% density, the front sorter's fence is wider than its side of the back end at every 1.6:1 core narrower than 3,480 um, which would give 64.3%. Reaching 66% therefore needs denser compare fences or a back end arranged anew, and this outline has not been placed or routed.
 
 History RAM rows (DR5)
 ~~~~~~~~~~~~~~~~~~~~~~
