@@ -25,8 +25,10 @@ Views
      - flat timing of the top with the block's parasitics
      - ``make views``
    * - SDC
-     - the block's own constraints, for the top's budgets
-     - ``constraints/``
+     - the block's own constraints in the functional mode, for the top's budgets
+     - ``make views``, from ``constraints/brander_sem.sdc``
+
+``make views`` writes them into ``build/views`` from the routed database, after ``make gds``. When the timing models are written, constraints that name a ``-through`` or ``-to`` point are left out, with a warning; in this block those are the bounds of the crossings between ``cfg_clk`` and ``core_clk`` inside the block. The models have not yet been read into a chip top or compared with flat timing.
 
 Pins and edges
 --------------
