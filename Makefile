@@ -35,7 +35,7 @@ $(SYNTH_DIR)/area.txt: $(SYNTH_NETLIST) flow/cell_area.py
 # floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py
+$(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --cell-lef $(CELL_LEF_FILE) \
 	  --macro-lef $(ADDITIONAL_LEFS) --out $(FLOORPLAN_DIR) $(if $(CORE_SIZE),--core $(CORE_SIZE))
 

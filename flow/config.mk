@@ -22,6 +22,9 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 export CORNERS = slow fast
 
 # floorplan
+# the outline fixed at the RTL freeze: 66% utilization by run 021's cells
+# after routing, in a 1.6:1 core
+CORE_SIZE ?= 3433.44 2147.04
 -include $(FLOORPLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
