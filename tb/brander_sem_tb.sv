@@ -468,6 +468,8 @@ module brander_sem_tb;
       wait_acknowledge(1'b1, resets_before, command_completed);
       if (!command_completed) begin
         reg_req = 1'b0;
+        // the lines are free once reg_req is low, and changed data shows a port that takes them anyway
+        reg_wdata = ~reg_wdata;
         if (cfg_rst_n !== 1'b1)
           wait (cfg_rst_n === 1'b1);
       end else begin
@@ -1132,6 +1134,7 @@ module brander_sem_tb;
     int steps;
     int effective;
     int undone;
+    real release_ahead;
     realtime access_start;
     arm_watchdog(4.0e6);
     align_to_cfg_clk();
@@ -1236,6 +1239,39 @@ module brander_sem_tb;
     $display("port resets: %0d writes performed, %0d not performed", effective, undone);
     if (effective == 0 || undone == 0)
       fail("the port reset sweep did not see a write both performed and left out");
+
+    // port reset as the core takes a write held over a core reset
+    // The core takes the held write a few cycles after its reset ends. A port reset just
+    // before that changes the write data on the lines, which the core must never take.
+    effective = 0;
+    undone = 0;
+    for (int step = 0; step < 20; step++) begin
+      new_value = sweep_value(step + 200);
+      release_ahead = 10.0 + 2.0 * step;
+      align_to_cfg_clk();
+      fork
+        reg_access(1'b1, MATCH_A, new_value, 1'b1, 1'b0, read_data, completed);
+        begin
+          @(posedge cfg_clk);
+          #(2.0);
+          pulse_core_reset(2.0 * CFG_PERIOD_NS - 2.0 - release_ahead);
+          #(release_ahead - 2.0);
+          pulse_cfg_reset(20.0);
+        end
+      join
+      #(0.5);
+      reg_access(1'b0, MATCH_A, 32'h0, 1'b1, 1'b0, value, completed);
+      if (!completed)
+        fail($sformatf("read after the port reset at core reset step %0d was not acknowledged", step));
+      else if (value !== 32'h0 && value !== new_value)
+        fail($sformatf("port reset after the core reset at step %0d: MATCH_A holds %08h, neither the reset value nor the new %08h",
+                       step, value, new_value));
+      effective += (value === new_value);
+      undone += (value === 32'h0);
+    end
+    $display("port resets after a core reset: %0d writes performed, %0d not performed", effective, undone);
+    if (effective == 0 || undone == 0)
+      fail("the port reset sweep after a core reset did not see a write both performed and left out");
 
     // core reset while reg_ack is high and reg_req is held
     for (int variant = 0; variant < 6; variant++) begin
