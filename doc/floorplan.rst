@@ -1,12 +1,12 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` derives every size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 019 in ``runs/``, except where another run is named. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 022 in ``runs/``, except where another run is named. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
 Outline
 -------
 
-The core area is set by the standard cells expected after placement, clock tree and repair, plus the macros, at 66% utilization:
+Until the RTL freeze the core area was set by the standard cells expected after placement, clock tree and repair, plus the macros, at 66% utilization:
 
 .. code-block:: text
 
@@ -22,30 +22,30 @@ The scan swap is measured: every flip-flop of the netlist is priced at the area 
    * - quantity
      - value
    * - synthesized standard cells
-     - 134,075 cells, 2,510,139 um²
+     - 133,885 cells, 2,534,142 um²
    * - flip-flops
-     - 30,805
+     - 31,325
    * - scan swap
-     - 447,141 um²
+     - 454,689 um²
    * - tree and repair, 17.5%
-     - 517,524 um²
+     - 523,045 um²
    * - expected placed cells
-     - 3,474,804 um²
+     - 3,511,876 um²
    * - SRAMs
      - 1,554,894 um²
-   * - core
-     - 3,492.00 x 2,181.06 um, 7,616,262 um²
+   * - core, fixed at the freeze
+     - 3,433.44 x 2,147.04 um, 7,371,733 um²
    * - die
-     - 3,512.16 x 2,203.74 um
+     - 3,453.60 x 2,169.72 um
    * - expected utilization
-     - 66.0%
+     - 68.7%
 
-The core width is snapped to the 0.48 um site and the height to the 3.78 um row. The core lies 10.08 um inside the die on the west and east and 11.34 um on the south and north, which keeps the core's corner on the site and row grid. No supply ring is drawn, so the margin only keeps pins clear of the rows.
+The fixed core is smaller than the rule gives, so the 17.5% allowance, which still sizes the fences below, would fill it to 68.7%. The core width is snapped to the 0.48 um site and the height to the 3.78 um row. The core lies 10.08 um inside the die on the west and east and 11.34 um on the south and north, which keeps the core's corner on the site and row grid. No supply ring is drawn, so the margin only keeps pins clear of the rows.
 
 Outline at the RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until the RTL is frozen, the outline follows each synthesis. At the freeze it is fixed from the cell area after clock tree and repair, and passed to the script as ``CORE_SIZE``. The figures below are from run 021, the first layout of the frozen RTL (133,885 cells and 31,325 flip-flops at synthesis, a core of 3,504.96 x 2,192.40 um by the rule above). The tree, the repairs and the repair after routing added 10.9% to the synthesized and scan-swapped area, not 17.5%, so the present outline is about 4% larger than the rule gives:
+Until the RTL was frozen, the outline followed each synthesis. At the freeze it was fixed from the cell area after routing and its repair, and it is passed to the script as ``CORE_SIZE``. It was derived from run 021, the first layout of the frozen RTL (133,885 cells and 31,325 flip-flops at synthesis, a core of 3,504.96 x 2,192.40 um by the rule above). The tree and its repairs added 9.1% to the synthesized and scan-swapped area, and the repair after routing brought that to 10.7%, not 17.5%, so the fixed outline is about 4% smaller than the rule gives:
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Until the RTL is frozen, the outline follows each synthesis. At the freeze it is
    * - standard cells
      - 3,261,513 um²
      - 173,829 cells, 3,307,318 um²
-   * - utilization in the present core
+   * - utilization in run 021's core
      - 62.7%
      - 63.3%
    * - core at 66% and 1.6:1
@@ -66,7 +66,9 @@ Until the RTL is frozen, the outline follows each synthesis. At the freeze it is
      - 3,437.28 x 2,158.38 um, 7,418,956 um²
      - 3,453.60 x 2,169.72 um, 7,493,345 um²
 
-The outline proposed for the freeze is the second, ``CORE_SIZE`` = 3433.44 2147.04, a die of 7,493,345 um², since the cells after routing are the ones that must fit. The rows of four history RAMs fit it (they need 2,882.28 um with the corridor). The back end does not fit it as the fences stand: with the sorters and the matrix fenced at 45% density, the front sorter's fence is wider than its side of the back end at every 1.6:1 core narrower than 3,480 um, which would give 64.3%. Reaching 66% therefore needs denser compare fences or a back end arranged anew, and this outline has not been placed or routed.
+The outline fixed at the freeze is the second, ``CORE_SIZE`` = 3433.44 2147.04, a die of 7,493,345 um², since the cells after routing are the ones that must fit. The rows of four history RAMs fit it (they need 2,882.28 um with the corridor). With the sorters and the matrix fenced at 45% density, the front sorter's fence was wider than its side of the back end at every 1.6:1 core narrower than 3,480 um, so for this outline the compare fences are sized to 48%.
+
+Run 022 is the first layout in the fixed outline. After routing its cells fill 65.8% of the core by the project's floorplan check, and the worst stage of the lanes, sorters and matrix uses 82.7% of the period (into the back sorter). The global route left 1,961 tracks above the reserved share, against 2,552 in run 021, and the repair after routing brought setup from -0.271 to +0.086 ns in the flow's terms.
 
 History RAM rows (DR5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -77,9 +79,9 @@ A row of four history RAMs is 4 x 685.49 = 2,741.96 um wide. Row B also needs a 
 
    core width >= 4 x 685.49 + 100 + 2 x 20.16 = 2,882.3 um
 
-where 20.16 um is the least gap kept at the row's ends. The script stops if the core is narrower, and the rows must then be planned three to a row. At 3,492.00 um the core passes with 610 um to spare.
+where 20.16 um is the least gap kept at the row's ends. The script stops if the core is narrower, and the rows must then be planned three to a row. At 3,433.44 um the core passes with 551 um to spare.
 
-Row A gives each lane pair its own column, a quarter of the core wide (873.0 um), with the RAM centred in it, which leaves channels of 187.5 um for the south pins. Row B keeps the same two outer channels and gives its corridor all the width that its end strips leave, 334.7 um, because every bus between the lane band and the back end crosses row B there (run 012). Where the columns would leave less than 100 um, the script packs each pair of row B against its own edge.
+Row A gives each lane pair its own column, a quarter of the core wide (858.4 um), with the RAM centred in it, which leaves channels of 172.9 um for the south pins. Row B keeps the same two outer channels and gives its corridor all the width that its end strips leave, 305.4 um, because every bus between the lane band and the back end crosses row B there (run 012). Where the columns would leave less than 100 um, the script packs each pair of row B against its own edge.
 
 Bands
 -----
@@ -96,24 +98,24 @@ Bands
      - 219.77
      - ``history_ram`` of lanes 0 to 3, MX, pins facing north; the south pins in the channels between them
    * - lane band
-     - 219.77 to 994.67
-     - 774.9
+     - 219.77 to 971.99
+     - 752.2
      - lanes i and i+4 in column i, between their own RAMs; sample input at the south channels, hit arbiter and register bridge at the corridor
    * - row B
-     - 994.67 to 1,214.44
+     - 971.99 to 1,191.76
      - 219.77
      - ``history_ram`` of lanes 4 to 7, R0, pins facing south; the corridor between lanes 5 and 6
    * - back end
-     - 1,214.44 to 2,181.06
-     - 966.6
+     - 1,191.76 to 2,147.04
+     - 955.3
      - ``cal_ram`` and calibrator at the corridor's mouth, builders and sorters (front west, back east), matrix at the centre, collector and assigner round them; the two ``event_ram`` in the north-west and north-east corners, R0, pins facing south
 
-The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,194,804 um² at synthesis, and the back end the other 1,315,335 um².
+The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,194,828 um² at synthesis, and the back end the other 1,339,314 um².
 
 Lane band (DR6)
 ~~~~~~~~~~~~~~~
 
-The lanes hold 18,344 flip-flops and the sample input 145. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 43% of the band's 2.71 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 67% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 775 um tall, from the measured areas.
+The lanes hold 18,344 flip-flops and the sample input 145. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 45% of the band's 2.58 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 71% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 752 um tall, from the measured areas.
 
 SRAMs
 -----
@@ -129,28 +131,28 @@ SRAMs
    * - ``lane[i].u_lane.u_history.u_macro``, i = 0 to 3
      - RM_IHPSG13_2P_512x32_c2_bm_bist, 685.49 x 219.77 um
      - MX
-     - 94.56, 966.72, 1,839.36, 2,709.60
+     - 94.56, 939.84, 1,804.80, 2,649.60
      - 0
    * - ``lane[i].u_lane.u_history.u_macro``, i = 4 to 7
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - R0
-     - 9.60, 904.80, 1,924.80, 2,794.56
-     - 994.14
+     - 9.60, 878.40, 1,869.12, 2,734.56
+     - 971.46
    * - ``u_calibrator.u_cal_ram.u_macro``
      - RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um
      - R0
-     - 1,537.44
-     - 1,292.76
+     - 1,508.16
+     - 1,270.08
    * - ``u_event_buffer.reader[0].u_ram.u_macro``
      - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
      - R0
      - 0
-     - 1,988.28
+     - 1,954.26
    * - ``u_event_buffer.reader[1].u_ram.u_macro``
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - R0
-     - 2,707.20
-     - 1,988.28
+     - 2,648.64
+     - 1,954.26
 
 The macros' signal pins all lie on their bottom edge on Metal2, so they are placed R0 or MX only, with the pins facing the logic that they serve. The script reads every macro's size and pin row from its LEF file and refuses a macro whose signal pins are not on the bottom edge. The calibration RAM stands 79 um above row B, over the corridor, which leaves room at the corridor's mouth for the calibrator's capture registers and multiplier. The event RAMs are flush with the north edge and the west and east edges. The places in the table include the moves of up to 15 um that keep the RAMs' sides clear of the TopMetal1 straps (see the power grid).
 
@@ -162,7 +164,7 @@ Every SRAM has a hard placement blockage 10 um wide all round, so no cell stands
 Placement fences
 ----------------
 
-Global placement alone has each unit of the plan held in a fence. The placer keeps a fence's cells inside it and all other cells outside, and it adds no buffers while the fences stand (``GPL_KEEP_OVERFLOW`` = 0), since a new buffer belongs to no fence. After global placement the fences are removed and the ports get their buffers, so that repair, the clock tree and legalization are free to place every cell anywhere. A fence is sized from its units' expected area after repair: to 55% for the builders and the calibrator, and to 45% for the sorters and the matrix, whose arrays of 25-bit compares fill their fences with their own wires (run 012).
+Global placement alone has each unit of the plan held in a fence. The placer keeps a fence's cells inside it and all other cells outside, and it adds no buffers while the fences stand (``GPL_KEEP_OVERFLOW`` = 0), since a new buffer belongs to no fence. After global placement the fences are removed and the ports get their buffers, so that repair, the clock tree and legalization are free to place every cell anywhere. A fence is sized from its units' expected area after repair: to 55% for the builders and the calibrator, and to 48% for the sorters and the matrix, whose arrays of 25-bit compares fill their fences with their own wires (run 012, 45% until the freeze).
 
 .. list-table::
    :header-rows: 1
@@ -173,32 +175,32 @@ Global placement alone has each unit of the plan held in a fence. The placer kee
      - expected fill
    * - lane band
      - the eight lanes, ``u_sample_input``, ``u_arbiter``, ``u_reg_bridge``
-     - 0, 219.77 to 3,492.00, 994.67
-     - 67%
+     - 0, 219.77 to 3,433.44, 971.99
+     - 71%
    * - calibrator
      - ``u_calibrator``, round its RAM at the corridor's mouth
-     - 1,477.44, 1,213.38 to 2,014.08, 1,470.42
+     - 1,448.16, 1,190.70 to 1,984.80, 1,447.74
      - 54%
    * - matrix
      - ``u_matrix``, the back end's centre column
-     - 1,080.48, 1,470.42 to 2,411.52, 1,988.28
-     - 45%
+     - 1,090.56, 1,447.74 to 2,342.88, 1,954.26
+     - 48%
    * - front builder
      - ``u_builder_front``
-     - 0, 1,213.38 to 1,080.48, 1,651.86
+     - 0, 1,190.70 to 1,090.56, 1,625.40
      - 56%
    * - front sorter
      - ``u_sorter_front``
-     - 152.16, 1,651.86 to 1,080.48, 1,916.46
-     - 45%
+     - 25.92, 1,625.40 to 1,090.56, 1,882.44
+     - 48%
    * - back builder
      - ``u_builder_back``
-     - 2,411.52, 1,213.38 to 3,492.00, 1,651.86
+     - 2,342.88, 1,190.70 to 3,433.44, 1,625.40
      - 56%
    * - back sorter
      - ``u_sorter_back``
-     - 2,411.52, 1,651.86 to 3,336.48, 1,916.46
-     - 45%
+     - 2,342.88, 1,625.40 to 3,413.76, 1,882.44
+     - 48%
 
 The sorters stop 70 um short of the event RAMs, which leaves a band for the event buffer's wires into the RAMs' pins (run 013). The collector, the assigner, the event buffer, the time counter and the register port have no fence and take the rest of the back end: the collector's strip table lies above the builders, each half by its own side, and the assigner and event buffer along the north edge. The lane band's fence keeps the lanes of row B out of the back end and the back end's units out of the lane band, which had put several hundred needless nets across row B (run 010).
 
@@ -241,7 +243,7 @@ Pins
      - Metal3
      - top of the back end, below the north-west event RAM
 
-Each group is spread evenly over its stretch of edge, 5 um clear of the RAMs beside it, on a pitch of at least one routing track (0.48 um). The 56 sample pins of a channel stand 3.3 um apart.
+Each group is spread evenly over its stretch of edge, 5 um clear of the RAMs beside it, on a pitch of at least one routing track (0.48 um). The 56 sample pins of a channel stand about 2.7 um apart.
 
 Power grid
 ----------
@@ -293,20 +295,20 @@ The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, t
      - levels
      - latency at slow (ns)
    * - ``core_clk`` registers
-     - 30,720
-     - 5,282
-     - 11 to 13
-     - 2.27 to 2.42
+     - 31,240
+     - 5,326
+     - 10 to 12
+     - 2.05 to 2.21
    * - ``cfg_clk`` registers
      - 85
-     - 27
-     - 5
-     - 0.77 to 0.78
+     - 17
+     - 4
+     - 0.60 to 0.61
    * - SRAM clock pins
      - 19
-     - 36
+     - 30
      - 5
-     - 0.93 to 1.01
+     - 1.02 to 1.07
 
 After the tree the clocks are propagated and the constraints are read again, so that the port budgets count from the registers' mean arrival, and setup and hold are repaired with a hold margin of 0.1 ns, which the SRAMs' inputs need.
 
@@ -319,7 +321,7 @@ A history RAM read takes about 7.3 ns to its capture register with the derate an
 2. A buffer at the clock port drives a net of their own, on which a tree of its own is built. That tree shares only the clock port with the register tree. Hanging the RAMs from the register tree instead gave leads from 0.17 to 1.13 ns, since that tree spends its latency low down (run 008).
 3. The lead of each SRAM is its pin's late arrival less the mean early arrival of the registers within 200 um, at the slow corner, because the derates act on both trees' whole lengths. Until every lead is at least 1.0 ns, an ``sg13g2_buf_4`` is put ahead of the register tree's root.
 
-In run 019 one buffer held back the register tree, and the leads came to 1.107 to 1.171 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
+In run 022 three buffers held back the register tree, and the leads came to 1.099 to 1.170 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
 
 Stage margin
 ~~~~~~~~~~~~
@@ -334,4 +336,4 @@ Sign-off times the slow corner at 1.12 times the extracted capacitance and the f
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. In run 019 routing left -0.676 ns of setup in the flow's terms, that is with the stage margin, and the repair brought it to -0.070 ns, short of its 0.2 ns aim on the stages into the matrix, with hold at +0.107 ns and no router marker. At sign-off the same layout met setup by 0.031 ns and hold by 0.087 ns.
+Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. In run 022 routing left -0.271 ns of setup in the flow's terms, that is with the stage margin. The repair brought setup to +0.086 ns and hold to +0.077 ns, both short of their aims, and detailed routing left no marker. The layout of run 019, which the repair left at -0.070 ns, met setup by 0.031 ns and hold by 0.087 ns at sign-off.

@@ -218,4 +218,4 @@ The captured address, data and direction have no reset and load only in idle, so
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline proposed for the freeze is derived in the floorplan description (BRANDER-SEM floorplan, Outline at the RTL freeze).
+The RTL is frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze).
