@@ -86,7 +86,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A cfg reset during a crossing write cleared the captured address and data while the core synchronizer still showed the request, so the core could write a mixed value to another register.
      - serious
      - The captured address, data and direction have no reset and load only in idle with the core acknowledge low; only the handshake state is reset.
-     - ``resets`` (cfg reset at many offsets around a write; no other register changes)
+     - ``resets`` (cfg reset at many offsets around a write, no other register changes; cfg reset as the core takes a write held over a core reset, with the write data changed on the lines, never taken)
    * - R4
      - A short core reset while ``reg_ack`` was high forced it low; the block then served the old access again and its acknowledge was taken for the master's next write.
      - serious
