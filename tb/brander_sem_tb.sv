@@ -468,7 +468,8 @@ module brander_sem_tb;
       wait_acknowledge(1'b1, resets_before, command_completed);
       if (!command_completed) begin
         reg_req = 1'b0;
-        // the lines are free once reg_req is low, and changed data shows a port that takes them anyway
+        // the lines are free once reg_req is low, and a changed address and data show a port that takes them anyway
+        reg_addr = reg_addr ^ 12'h007;
         reg_wdata = ~reg_wdata;
         if (cfg_rst_n !== 1'b1)
           wait (cfg_rst_n === 1'b1);
@@ -1242,7 +1243,8 @@ module brander_sem_tb;
 
     // port reset as the core takes a write held over a core reset
     // The core takes the held write a few cycles after its reset ends. A port reset just
-    // before that changes the write data on the lines, which the core must never take.
+    // before that changes the address (to MATCH_S) and the data on the lines, which the
+    // core must never take.
     effective = 0;
     undone = 0;
     for (int step = 0; step < 20; step++) begin
@@ -1268,6 +1270,9 @@ module brander_sem_tb;
                        step, value, new_value));
       effective += (value === new_value);
       undone += (value === 32'h0);
+      reg_access(1'b0, MATCH_S, 32'h0, 1'b1, 1'b0, value, completed);
+      if (!completed || value !== 32'h0)
+        fail($sformatf("port reset after the core reset at step %0d: MATCH_S holds %08h, not its reset value", step, value));
     end
     $display("port resets after a core reset: %0d writes performed, %0d not performed", effective, undone);
     if (effective == 0 || undone == 0)
