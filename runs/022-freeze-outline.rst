@@ -54,4 +54,4 @@ The smaller core shortened the wires. The collector's long wire to the front bui
    figures: bench_window_latency_cycles=32 bench_window_interval_cycles=16 synth_cells=1.3388e+05 die_area_um2=7.4933e+06 core_area_um2=7.3717e+06 cell_area_um2=3.2923e+06 wire_length_um=1.3798e+07 power_mw=219.68 period_ns=8 setup_slack_ns=0.14935 hold_slack_ns=0.077436 timed_endpoints=1.3369e+05 exceptions=10 excepted_endpoints=348 max_delays_ns=8 window_latency_spread_cycles=0
    SIGNOFF PASS brander_sem: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-``runs/signoff.csv`` now holds this run's figures. The sign-off ran on the testbench as it stood before the register port's new reset case (see the testbench description, ``resets`` run); the bench, coverage and mutants were run again on the new testbench afterwards.
+``runs/signoff.csv`` now holds this run's figures. The sign-off ran on the testbench as it stood before the register port's new reset case (see the testbench description, ``resets`` run); the bench, coverage, mutants and netlist simulation were run again on the new testbench afterwards and passed, with mutants caught at 29 of 30 and 19 of 20 (the register port's address load is now caught by the ``resets`` run).
