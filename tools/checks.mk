@@ -1,7 +1,7 @@
 POPPY ?= poppy
 EQCHECK_WALL ?= 1800
 
-.PHONY: clock_report scan_shift reset_x eqcheck
+.PHONY: clock_report scan_shift reset_x eqcheck equivalence
 checks: clock_report scan_shift reset_x eqcheck
 
 # The flow's extraction of the final layout is nominal. Sign-off times the slow
@@ -68,3 +68,6 @@ reset_x: $(CHECKS)/layout.v $(CHECKS)/sim/cells.v tb/netlist/reset_x_tb.sv tb/ne
 eqcheck: $(CHECKS)/layout.v
 	tools/eqcheck/run.sh $(CHECKS)/eqcheck $< $(DESIGN_NAME) "$(RTL_FILES)" "$(SLOW_LIBS)" \
 	  $(SYNTH_DIR)/stages $(EQCHECK_WALL) $(CHECK_THREADS)
+
+# the tool-neutral name that CI calls
+equivalence: eqcheck
