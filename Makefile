@@ -123,9 +123,13 @@ check_floorplan: $(RESULTS)/3_place.def $(RESULTS)/6_final.def
 
 $(RESULTS)/3_place.def: $(REPORTS)/3_place_summary.txt
 
-# sign-off on a layout rebuilt from the RTL
+# sign-off on a layout rebuilt from the RTL, then the project's own checks;
+# the checks run after a failed sign-off too, and either failure fails
 signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --out build/signoff/full
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory checks check_floorplan || status=1; \
+	exit $$status
 
 clean_flow:
 	rm -rf $(WORK_HOME)

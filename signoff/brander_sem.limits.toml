@@ -78,3 +78,9 @@ max = 36
 figure = "window_latency_spread_cycles"
 value = "bench_max_window_latency_cycles - bench_min_window_latency_cycles"
 max = 0
+
+# outline fixed at the RTL freeze: 1.6:1 at 66% utilization after routing
+# (die 3,453.60 x 2,169.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7493345
