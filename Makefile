@@ -143,3 +143,4 @@ test:
 include scripts/checks.mk
 include tools/checks.mk
 include tools/views.mk
+include scripts/pictures.mk

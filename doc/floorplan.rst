@@ -3,6 +3,13 @@ BRANDER-SEM floorplan
 
 The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 022 in ``runs/``, except where another run is named. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
+The README's picture shows run 022's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
+
+.. image:: layout_routed.png
+   :width: 640
+
+Routing of run 022 by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 59.9% of the Metal4 tracks and 15.8% of the Metal2 tracks. Over the whole die the wires take 16.7% of the Metal2 tracks, 24.7% of Metal3, 19.9% of Metal4 and 20.3% of Metal5.
+
 Outline
 -------
 
