@@ -154,7 +154,9 @@ The assigner takes front clusters in sorted order, one a cycle, and gives each t
 Registers duplicated for fanout
 -------------------------------
 
-A register that drives many loads across the layout is duplicated in the RTL, and synthesis keeps equal registers. Every copy is named ``<signal>_copy_q``, indexed by copy, so that the flow and the project's duplicates report can find each group. The report lists each group with the fanout of every copy and of the single register it replaces, measured in the placed and routed layout.
+A register that drives many loads across the layout is duplicated in the RTL, and synthesis keeps equal registers. Every copy is named ``<signal>_copy_q``, indexed by copy, so that the flow and the project's duplicates report can find each group. The report lists each group with the fanout of every copy and of the single register it replaces, measured in the last placed or routed layout.
+
+The table below gives each group with the placed path that called for its copies, as the run records give it. Only the half select copies answer a placed path: in run 003 the worst path of the placement ran from the matrix's single half select through twelve buffer levels (2.6 ns) to the operands of every test row. The lane copies of the register bus and of the slot index were written with their units, before the first placement, so that each copy can be placed by its lane. The sum copy has loaded with ``sum_q`` since the bound units were shared after runs 003 and 006. The records give no path or slack for these three groups.
 
 .. list-table::
    :header-rows: 1
@@ -162,18 +164,115 @@ A register that drives many loads across the layout is duplicated in the RTL, an
    * - group
      - copies
      - serves
+     - placed path that called for the copies
+     - run
+     - slack (ns)
    * - ``u_reg_bridge.cfg_write_copy_q``, ``cfg_read_copy_q``, ``cfg_addr_copy_q``, ``cfg_wdata_copy_q``
      - one a lane
      - the register bus, registered once on the way to each lane
+     - none recorded: written with the register bridge, before the first placement
+     - none
+     - not recorded
    * - ``u_sample_input.slot_copy_q``
      - one a lane
      - the slot index at each lane
+     - none recorded: written with the sample input, before the first placement
+     - none
+     - not recorded
    * - ``u_builder_front.sum_copy_q``, ``u_builder_back.sum_copy_q``
      - one
      - the cluster sums at the match test, beside the sums that go to the sorter
+     - none recorded: loaded with ``sum_q`` since the bound units were shared
+     - none
+     - not recorded
    * - ``u_builder_front.second_half_copy_q``, ``u_builder_back.second_half_copy_q``
      - one a bound unit
      - the half select of each of the eight shared bound units
+     - ``u_matrix.second_half_q`` to ``u_matrix.test_half[0].rows_q[126]``, after placement
+     - 003
+     - -0.051
+
+The fanout of a register bit is the number of pins that it drives through buffers and inverters, without scan inputs. The single register that a group replaces would drive the loads of all its copies and of the original beside them, so its fanout is their sum, bit by bit, in the same layout. The synthesized netlist holds the copies too, but the placement repair rebuilds logic behind them, so both figures come from the same layout. The report fails when a group named above is missing from the layout, when the copies of a register differ in their bits, when a copy bit drives nothing, or when a register's copies have no row, or more than one, in the table above. ``make duplicates DOC_RUN=NNN`` rewrites the table below from the routed layout of run NNN.
+
+.. begin duplicates report
+
+Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 022's routed layout.
+
+.. list-table:: Registers duplicated for fanout
+   :header-rows: 1
+
+   * - register
+     - copies
+     - bits a copy
+     - loads per bit, original
+     - loads per bit, each copy in turn
+     - loads per bit, single register
+     - placed path that called for the copies
+   * - ``u_builder_back.second_half_q``
+     - 8
+     - 1
+     - 1
+     - 52, 52, 52, 52, 52, 52, 52, 52
+     - 417
+     - ``u_matrix.second_half_q`` to ``u_matrix.test_half[0].rows_q[126]``, after placement, run 003, -0.051 ns
+   * - ``u_builder_back.sum_q``
+     - 1
+     - 400
+     - 17 to 32
+     - 8 to 16
+     - 25 to 48
+     - none recorded: loaded with ``sum_q`` since the bound units were shared
+   * - ``u_builder_front.second_half_q``
+     - 8
+     - 1
+     - 3
+     - 52, 52, 52, 52, 52, 52, 52, 52
+     - 419
+     - ``u_matrix.second_half_q`` to ``u_matrix.test_half[0].rows_q[126]``, after placement, run 003, -0.051 ns
+   * - ``u_builder_front.sum_q``
+     - 1
+     - 400
+     - 17 to 32
+     - 8 to 16
+     - 25 to 48
+     - none recorded: loaded with ``sum_q`` since the bound units were shared
+   * - ``u_reg_bridge.cfg_addr_q``
+     - 8
+     - 12
+     - 3 to 9
+     - 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5
+     - 11 to 47
+     - none recorded: written with the register bridge, before the first placement
+   * - ``u_reg_bridge.cfg_read_q``
+     - 8
+     - 1
+     - 2
+     - 1, 1, 1, 1, 1, 1, 1, 1
+     - 10
+     - none recorded: written with the register bridge, before the first placement
+   * - ``u_reg_bridge.cfg_wdata_q``
+     - 8
+     - 28
+     - 1 to 6
+     - 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10
+     - 1 to 85
+     - none recorded: written with the register bridge, before the first placement
+   * - ``u_reg_bridge.cfg_write_q``
+     - 8
+     - 1
+     - 12
+     - 1, 1, 1, 1, 1, 1, 1, 1
+     - 20
+     - none recorded: written with the register bridge, before the first placement
+   * - ``u_sample_input.slot_copy_q``
+     - 8
+     - 4
+     - none
+     - 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6
+     - 24 to 48
+     - none recorded: written with the sample input, before the first placement
+
+.. end duplicates report
 
 The window strobe and the sorted lists have no copies: at placement the window strobe drove 7 loads, and each sorted index bit 5. The one-hot selects beside the sorted indices are a second encoding, not a copy: see the pairing pipeline above.
 

@@ -8,8 +8,12 @@ LAYOUT_HAS_TREE := $(if $(filter 4 5 6,$(LAYOUT_STAGE)),1,0)
 LAYOUT_IS_ROUTED := $(if $(filter 5 6,$(LAYOUT_STAGE)),1,0)
 CHECK_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)
 
-.PHONY: checks duplicates stage_figure layout_changes
+.PHONY: checks duplicates stage_figure layout_changes unit_sizes
 checks: duplicates stage_figure
+
+# DOC_RUN names the run that made the layout in the build folder; with it set,
+# the duplicates report and the unit sizes write their tables into the documents
+DOC_RUN ?=
 
 # The checks follow the layout's name and time, not its rule, so that a check
 # never starts a run of the flow.
@@ -33,12 +37,22 @@ $(CHECKS)/chain_lengths.args: $(CHECKS)/floorplan.log
 # duplicated registers
 duplicates: $(CHECKS)/layout.def scripts/duplicates_report.py doc/specification.rst
 	openroad -python -exit scripts/duplicates_report.py -- --def $< $(addprefix --lef ,$(CHECK_LEFS)) \
-	  --spec doc/specification.rst --rst $(CHECKS)/duplicates.rst > $(CHECKS)/duplicates.log 2>&1; \
+	  --spec doc/specification.rst --rst $(CHECKS)/duplicates.rst \
+	  $(if $(DOC_RUN),--run $(DOC_RUN) --doc doc/specification.rst) > $(CHECKS)/duplicates.log 2>&1; \
 	  status=$$?; grep -v '^\[INFO\|^\[WARNING ORD-0039' $(CHECKS)/duplicates.log; exit $$status
 
 # share of the period used by the stages of the lanes, sorters and matrix
 stage_figure: $(CHECKS)/stage_timing.rpt scripts/stage_figure.py
 	python3 scripts/stage_figure.py $<
+
+# cells, flip-flops and area of each unit at synthesis and after routing,
+# written into the floorplan description
+unit_sizes: scripts/unit_sizes.py
+	@test -n "$(DOC_RUN)" || (echo "name the run that made the layout: make unit_sizes DOC_RUN=NNN"; false)
+	@mkdir -p $(CHECKS)
+	python3 scripts/unit_sizes.py --netlist $(SYNTH_NETLIST) --def $(RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --run $(DOC_RUN) \
+	  --rst $(CHECKS)/unit_sizes.rst --doc doc/floorplan.rst
 
 # cell models for netlist simulation
 $(CHECKS)/sim/cells.v: scripts/cell_models.py

@@ -2,7 +2,7 @@
 
 Run inside OpenROAD's Python:
     openroad -python -exit scripts/duplicates_report.py -- --def LAYOUT.def --lef TECH.lef --lef CELLS.lef ... \
-        --spec doc/specification.rst --rst build/checks/duplicates.rst
+        --spec doc/specification.rst --rst build/checks/duplicates.rst [--run 022 --doc doc/specification.rst]
 """
 
 import argparse
@@ -12,6 +12,10 @@ import sys
 import odb
 
 SPEC_NAME = re.compile(r"``([A-Za-z_][\w.\[\]*]*_copy\w*)``")
+SECTION = "Registers duplicated for fanout"
+BEGIN_MARK = ".. begin duplicates report"
+END_MARK = ".. end duplicates report"
+DATA_COLUMNS = ("group", "placed path that called for the copies", "run", "slack (ns)")
 
 
 def parse_args():
@@ -20,8 +24,13 @@ def parse_args():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--spec", required=True, help="document that names the copies in double back quotes")
     parser.add_argument("--rst", help="write the table here")
+    parser.add_argument("--run", help="run that made the layout, named in the table")
+    parser.add_argument("--doc", help="document whose marked block takes the table")
     args = sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:]
-    return parser.parse_args(args)
+    args = parser.parse_args(args)
+    if args.doc and not args.run:
+        parser.error("--doc needs --run")
+    return args
 
 
 def load(args):
@@ -30,9 +39,66 @@ def load(args):
         if odb.read_lef(db, lef) is None and db.getTech() is None:
             sys.exit(f"DUPLICATES FAIL: cannot read {lef}")
     chip = odb.read_def(db.getTech(), args.def_file)
-    if chip is None:
+    if chip is None or chip.getBlock() is None:
         sys.exit(f"DUPLICATES FAIL: cannot read {args.def_file}")
     return chip.getBlock()
+
+
+def without_report(text):
+    """The document with the block that this report writes taken out."""
+    if BEGIN_MARK in text and END_MARK in text:
+        head, rest = text.split(BEGIN_MARK, 1)
+        return head + rest.split(END_MARK, 1)[1]
+    return text
+
+
+def spec_groups(text):
+    """Rows of the first list-table under the section on duplicated registers."""
+    lines = text.splitlines()
+    if SECTION not in lines:
+        sys.exit(f"DUPLICATES FAIL: no section '{SECTION}'")
+    index = lines.index(SECTION) + 2
+    while index < len(lines) and not lines[index].startswith(".. list-table::"):
+        if re.match(r"^[-=~^]{3,}$", lines[index]):
+            sys.exit(f"DUPLICATES FAIL: no table under '{SECTION}'")
+        index += 1
+    index += 1
+    while index < len(lines) and (lines[index].startswith("   :") or not lines[index].strip()):
+        index += 1
+
+    rows = []
+    for line in lines[index:]:
+        if not line.strip():
+            break
+        if line.startswith("   * - ") or line.rstrip() == "   * -":
+            rows.append([line[7:].strip()])
+        elif (line.startswith("     - ") or line.rstrip() == "     -") and rows:
+            rows[-1].append(line[7:].strip())
+        elif line.startswith("       ") and rows:
+            rows[-1][-1] += " " + line.strip()
+        else:
+            sys.exit(f"DUPLICATES FAIL: unparsed table line under '{SECTION}': {line}")
+    if len(rows) < 2:
+        sys.exit(f"DUPLICATES FAIL: no rows in the table under '{SECTION}'")
+
+    header = rows[0]
+    missing = [column for column in DATA_COLUMNS if column not in header]
+    if missing:
+        sys.exit(f"DUPLICATES FAIL: the table under '{SECTION}' has no column {', '.join(missing)}")
+    groups = []
+    for row in rows[1:]:
+        if len(row) != len(header) or not all(row):
+            sys.exit(f"DUPLICATES FAIL: the row {row[0]} under '{SECTION}' leaves a cell empty")
+        entry = dict(zip(header, row))
+        entry["names"] = SPEC_NAME.findall(entry["group"])
+        if not entry["names"]:
+            sys.exit(f"DUPLICATES FAIL: the row {row[0]} under '{SECTION}' names no copy")
+        groups.append(entry)
+    return groups
+
+
+def name_pattern(name):
+    return re.compile(re.escape(name).replace(r"\*", r".*") + r"(\[\d+\])*$")
 
 
 def is_repeater(inst):
@@ -68,12 +134,27 @@ def split_bit(name):
     return (match.group(1), int(match.group(2))) if match else (name, 0)
 
 
+def is_copy(vector):
+    return "_copy" in vector.rsplit(".", 1)[-1]
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return str(low) if low == high else f"{low} to {high}"
+
+
+def copy_order(name):
+    return [int(number) for number in re.findall(r"\[(\d+)\]", name)]
+
+
 def main():
     args = parse_args()
     try:
-        listed = sorted(set(SPEC_NAME.findall(open(args.spec).read())))
+        spec_text = without_report(open(args.spec).read())
     except OSError as error:
         sys.exit(f"DUPLICATES FAIL: {error}")
+    listed = sorted(set(SPEC_NAME.findall(spec_text)))
+    records = spec_groups(spec_text)
     block = load(args)
 
     # every register bit with its loads
@@ -89,7 +170,7 @@ def main():
     groups = {}
     for name in loads:
         vector, bit = split_bit(name)
-        if "_copy" in vector.rsplit(".", 1)[-1]:
+        if is_copy(vector):
             signal = vector[:vector.rindex("_copy")]
             groups.setdefault(signal, {}).setdefault(vector, {})[bit] = loads[name]
     for name in loads:
@@ -102,48 +183,100 @@ def main():
     if not listed:
         failures.append(f"{args.spec} names no register copy (``<signal>_copy...``)")
     for name in listed:
-        pattern = re.compile(re.escape(name).replace(r"\*", r".*") + r"(\[\d+\])*$")
+        pattern = name_pattern(name)
         if not any(pattern.search(vector) for members in groups.values() for vector in members):
             failures.append(f"{name}, named in {args.spec}, is not in the layout")
 
-    # bit j of a member stands for bit j of the signal, modulo the original's
-    # width, so that an array of copies of one bit adds up to that bit
+    print(f"{'register':<44} {'role':<8} {'bits':>5} {'loads per bit':>14} {'single register':>16}")
+
+    # Bit j of a member stands for bit j of the signal, modulo the original's
+    # width, so an array of copies of one bit is split into one copy a bit.
     rows = []
+    copies_found = 0
     for signal in sorted(groups):
         members = groups[signal]
-        originals = [bits for vector, bits in members.items() if "_copy" not in vector.rsplit(".", 1)[-1]]
-        width = 1 + max(max(bits) for bits in (originals or members.values()))
-        before = {}
-        for bits in members.values():
+        originals = {vector: bits for vector, bits in members.items() if not is_copy(vector)}
+        width = 1 + max(max(bits) for bits in (originals or members).values())
+        copies = {}
+        for vector, bits in members.items():
+            if not is_copy(vector):
+                continue
             for index, count in bits.items():
-                before[index % width] = before.get(index % width, 0) + count
-        before = list(before.values())
-        for vector in sorted(members, key=lambda name: ("_copy" in name, name)):
-            bits = list(members[vector].values())
-            role = "copy" if "_copy" in vector.rsplit(".", 1)[-1] else "original"
-            rows.append((signal, vector, role, len(bits), f"{min(bits)} to {max(bits)}", f"{min(before)} to {max(before)}"))
-            dead = sum(1 for count in bits if count == 0)
-            if role == "copy" and dead:
-                failures.append(f"{dead} of {len(bits)} bits of {vector} drive nothing")
+                name = vector if max(bits) < width else f"{vector}[{index // width}]"
+                copies.setdefault(name, {})[index % width] = count
+        copies_found += len(copies)
 
-    header = ("signal", "register", "role", "bits", "loads per bit", "loads per bit without copies")
-    print(f"{header[1]:<44} {header[2]:<8} {header[3]:>5} {header[4]:>14} {header[5]:>29}")
-    for signal, vector, role, width, after, before in rows:
-        print(f"{vector:<44} {role:<8} {width:5d} {after:>14} {before:>29}")
+        before = {}
+        for bits in list(originals.values()) + list(copies.values()):
+            for index, count in bits.items():
+                before[index] = before.get(index, 0) + count
 
+        shapes = {tuple(sorted(bits)) for bits in copies.values()}
+        if len(shapes) > 1:
+            failures.append(f"the copies of {signal} differ in their bits: "
+                            + ", ".join(f"{name} {len(bits)}" for name, bits in sorted(copies.items())))
+        for name, bits in copies.items():
+            dead = sum(1 for count in bits.values() if count == 0)
+            if dead:
+                failures.append(f"{dead} of {len(bits)} bits of {name} drive nothing")
+
+        record = [entry for entry in records
+                  if any(name_pattern(name).search(vector) for name in entry["names"] for vector in copies)]
+        if len(record) != 1:
+            failures.append(f"{signal}: {len(record)} rows of the table under '{SECTION}' name its copies, not one")
+            called = "?"
+        elif record[0]["run"] == "none":
+            called = record[0]["placed path that called for the copies"]
+        else:
+            called = (f"{record[0]['placed path that called for the copies']}, run {record[0]['run']}, "
+                      f"{record[0]['slack (ns)']} ns")
+
+        entries = [(vector, "original", bits) for vector, bits in sorted(originals.items())]
+        entries += [(name, "copy", copies[name]) for name in sorted(copies, key=copy_order)]
+        for position, (name, role, bits) in enumerate(entries):
+            print(f"{name:<44} {role:<8} {len(bits):5d} {span(list(bits.values())):>14} "
+                  f"{span(list(before.values())) if position == 0 else '':>16}")
+
+        register = next(iter(sorted(originals)), f"{signal}_copy_q")
+        rows.append((f"``{register}``", len(copies),
+                     ", ".join(sorted({str(len(bits)) for bits in copies.values()})),
+                     ", ".join(span(list(bits.values())) for bits in originals.values()) or "none",
+                     ", ".join(span(list(copies[name].values())) for name in sorted(copies, key=copy_order)),
+                     span(list(before.values())), called))
+
+    stage = "routed" if any(net.getWire() is not None for net in block.getNets()) else "placed"
+    where = f"run {args.run}'s {stage} layout" if args.run else f"the {stage} layout {args.def_file}"
+    header = ("register", "copies", "bits a copy", "loads per bit, original", "loads per bit, each copy in turn",
+              "loads per bit, single register", "placed path that called for the copies")
+    text = (f"Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) "
+            f"from {where}.\n\n"
+            ".. list-table:: Registers duplicated for fanout\n   :header-rows: 1\n\n")
+    for cells in [header] + rows:
+        text += "   * - " + "\n     - ".join(str(cell) for cell in cells) + "\n"
     if args.rst:
         with open(args.rst, "w") as table:
-            table.write(".. list-table:: Registers duplicated for fanout\n   :header-rows: 1\n\n")
-            for cells in [header] + [(f"``{row[0]}``", f"``{row[1]}``") + row[2:] for row in rows]:
-                table.write("   * - " + "\n     - ".join(str(cell) for cell in cells) + "\n")
+            table.write(text)
+    if args.doc:
+        try:
+            document = open(args.doc).read()
+        except OSError as error:
+            sys.exit(f"DUPLICATES FAIL: {error}")
+        if document.count(BEGIN_MARK) != 1 or document.count(END_MARK) != 1:
+            failures.append(f"{args.doc} needs exactly one '{BEGIN_MARK}' and one '{END_MARK}' line")
 
     for failure in failures:
         print("MISS", failure)
-    copies = sum(1 for row in rows if row[2] == "copy")
     if failures:
-        print(f"DUPLICATES FAIL: {len(failures)} misses, {copies} copy registers in {len(groups)} groups")
+        print(f"DUPLICATES FAIL: {len(failures)} misses, {copies_found} copies of {len(groups)} registers")
         sys.exit(1)
-    print(f"DUPLICATES PASS: {copies} copy registers in {len(groups)} groups, every one driving loads")
+
+    # the document takes the table of a passing layout only
+    if args.doc:
+        head, rest = document.split(BEGIN_MARK + "\n", 1)
+        tail = rest.split(END_MARK, 1)[1]
+        with open(args.doc, "w") as out:
+            out.write(head + BEGIN_MARK + "\n\n" + text + "\n" + END_MARK + tail)
+    print(f"DUPLICATES PASS: {copies_found} copies of {len(groups)} registers, every one driving loads")
 
 
 main()
