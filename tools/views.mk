@@ -47,3 +47,69 @@ $(VIEW_STEM)_%.lib: $(VIEWS)/final_layout.id $(VIEW_STEM)_%.spef $(VIEWS)/model_
 	  VIEW_LIBRARY=$(DESIGN_NAME)_$* VIEW_CELL=$(DESIGN_NAME) VIEW_OUT=$@ \
 	  $(VIEW_RUN) tools/views/write_timing_model.tcl > $(VIEWS)/timing_model_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(VIEWS)/timing_model_$*.log; false)
+
+# Read-back of the views as the chip top reads them: the abstract against the
+# routed DEF and GDS, the netlist against the DEF, each timing model against
+# flat timing of the netlist with its own corner's SPEF, and the hand-off SDC,
+# alone with the views, against the project's constraints.
+READBACK = $(VIEWS)/readback
+READBACK_RUN = $(LAYPNR) -no_splash -threads $(VIEW_THREADS) -exit
+KIT_LEFS = $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)
+READBACK_FILES = $(addprefix $(READBACK)/,layout.txt netlist.txt timing.txt)
+
+.PHONY: views_check
+views_check: $(READBACK_FILES)
+	@grep -h '^VIEWS ' $^
+
+$(READBACK)/layout.txt: $(VIEWS)/final_layout.id $(VIEW_STEM).lef scripts/views_readback_layout.py
+	@mkdir -p $(READBACK)
+	python3 scripts/views_readback_layout.py --lef $(VIEW_STEM).lef --def $(RESULTS)/6_final.def --gds $(RESULTS)/6_final.gds \
+	  --tech-lef $(TECH_LEF_FILE) --layer-map $(PLATFORM_DIR)/sg13g2.map > $@.tmp 2>&1 || (cat $@.tmp; false)
+	@mv $@.tmp $@
+
+$(READBACK)/netlist.txt: $(VIEWS)/final_layout.id $(VIEW_STEM).v scripts/views_readback_netlist.py
+	@mkdir -p $(READBACK)
+	python3 scripts/views_readback_netlist.py --netlist $(VIEW_STEM).v --def $(RESULTS)/6_final.def \
+	  --fill $(FILL_CELLS) > $@.tmp 2>&1 || (cat $@.tmp; false)
+	@mv $@.tmp $@
+
+# one session for each view and corner
+$(READBACK)/flat_%.csv: $(VIEW_STEM).v $(VIEW_STEM)_%.spef scripts/views_readback_timing.tcl
+	@mkdir -p $(READBACK)
+	READBACK_VIEW=flat READBACK_LEFS="$(KIT_LEFS)" READBACK_LIBS="$(VIEW_LIBS_$*)" READBACK_NETLIST=$(VIEW_STEM).v \
+	  READBACK_SPEF=$(VIEW_STEM)_$*.spef READBACK_OUT=$(READBACK)/flat_$* \
+	  $(READBACK_RUN) scripts/views_readback_timing.tcl > $(READBACK)/flat_$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(READBACK)/flat_$*.log; false)
+
+$(READBACK)/model_%.csv: $(VIEW_STEM)_%.lib $(VIEW_STEM).lef scripts/views_readback_timing.tcl
+	@mkdir -p $(READBACK)
+	READBACK_VIEW=model READBACK_LEFS="$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(VIEW_STEM).lef" \
+	  READBACK_LIBS="$(firstword $(VIEW_LIBS_$*)) $(VIEW_STEM)_$*.lib" READBACK_OUT=$(READBACK)/model_$* \
+	  $(READBACK_RUN) scripts/views_readback_timing.tcl > $(READBACK)/model_$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(READBACK)/model_$*.log; false)
+
+$(READBACK)/handoff_%.csv: $(VIEW_STEM).sdc $(VIEW_STEM).v $(VIEW_STEM)_%.spef scripts/views_readback_constraints.tcl
+	@mkdir -p $(READBACK)
+	READBACK_LEFS="$(KIT_LEFS)" READBACK_LIBS="$(VIEW_LIBS_$*)" READBACK_NETLIST=$(VIEW_STEM).v \
+	  READBACK_SPEF=$(VIEW_STEM)_$*.spef READBACK_SDC=$(VIEW_STEM).sdc READBACK_OUT=$(READBACK)/handoff_$* \
+	  $(READBACK_RUN) scripts/views_readback_constraints.tcl > $(READBACK)/handoff_$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(READBACK)/handoff_$*.log; false)
+	@! grep -H 'WARNING\|ERROR' $(READBACK)/handoff_$*.log || (rm -f $@; false)
+
+$(READBACK)/project_%.csv: $(SDC_FILE) $(VIEW_STEM).v $(VIEW_STEM)_%.spef scripts/views_readback_constraints.tcl
+	@mkdir -p $(READBACK)
+	READBACK_LEFS="$(KIT_LEFS)" READBACK_LIBS="$(VIEW_LIBS_$*)" READBACK_NETLIST=$(VIEW_STEM).v \
+	  READBACK_SPEF=$(VIEW_STEM)_$*.spef READBACK_SDC=$(SDC_FILE) READBACK_OUT=$(READBACK)/project_$* \
+	  $(READBACK_RUN) scripts/views_readback_constraints.tcl > $(READBACK)/project_$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(READBACK)/project_$*.log; false)
+
+# The models leave out the resets' removal checks, which the functional mode
+# holds false, and the hand-off SDC is written at the slow corner, whose
+# clock arrivals pick the registers that its port budgets count from.
+$(READBACK)/timing.txt: $(foreach corner,slow fast,$(addprefix $(READBACK)/,model_$(corner).csv flat_$(corner).csv handoff_$(corner).csv project_$(corner).csv)) \
+                        $(VIEW_STEM).sdc scripts/views_readback_timing.py
+	python3 scripts/views_readback_timing.py \
+	  $(foreach corner,slow fast,--models $(corner) $(READBACK)/model_$(corner).csv $(READBACK)/flat_$(corner).csv) \
+	  $(foreach corner,slow fast,--constraints $(corner) $(READBACK)/handoff_$(corner).csv $(READBACK)/project_$(corner).csv) \
+	  --sdc $(VIEW_STEM).sdc --judged slow --left-out '*_rst_n:hold' --tolerance 0.005 > $@.tmp 2>&1 || (cat $@.tmp; false)
+	@mv $@.tmp $@
