@@ -123,13 +123,15 @@ check_floorplan: $(RESULTS)/3_place.def $(RESULTS)/6_final.def
 
 $(RESULTS)/3_place.def: $(REPORTS)/3_place_summary.txt
 
-# sign-off on a layout rebuilt from the RTL, then the project's own checks;
-# the checks run after a failed sign-off too, and either failure fails
+# sign-off on a layout rebuilt from the RTL, then the project's own checks,
+# which run after a failed sign-off too. The sub-make has a line of its own,
+# since make -n runs every line that holds one.
 signoff: gds
-	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/full || status=1; \
-	$(MAKE) --no-print-directory checks check_floorplan || status=1; \
-	exit $$status
+	@mkdir -p build/signoff
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/full; \
+	  echo $$? > build/signoff/full.status
+	$(MAKE) --no-print-directory checks check_floorplan
+	@test "$$(cat build/signoff/full.status)" = 0 || { echo "the sign-off failed"; false; }
 
 clean_flow:
 	rm -rf $(WORK_HOME)
