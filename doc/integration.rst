@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. This page lists what the chip top needs to place, power, clock and time the block.
+BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page come from run 022, the signed-off layout, and from the project's own checks on it (``make checks check_floorplan``). Coordinates are in the die, with the origin at its south-west corner.
 
 Views
 -----
@@ -28,38 +28,451 @@ Views
      - the block's own constraints in the functional mode, for the top's budgets
      - ``make views``, from ``constraints/brander_sem.sdc``
 
-``make views`` writes them into ``build/views`` from the routed database, after ``make gds``. When the timing models are written, constraints that name a ``-through`` or ``-to`` point are left out, with a warning; in this block those are the bounds of the crossings between ``cfg_clk`` and ``core_clk`` inside the block. The models have not yet been read into a chip top or compared with flat timing.
+``make views`` writes them into ``build/views`` from the routed database, after ``make gds``, and ``make views_check`` reads them back as the top reads them. The read-back of run 023's views is recorded in ``runs/`` (run 023, hand-off views read back). In it the abstract matched the routed DEF and the GDS in outline and in every pin's name, direction, layer and place, with each pin left open in the obstructions, and the netlist view held the routed DEF's instances less the fill cells. The timing models came within 2.3 ps of flat timing of the netlist view at the slow corner and within 1.1 ps at the fast corner, so the top can rely on them to 5 ps.
 
-Pins and edges
---------------
+That accuracy holds only if the top derates the block's instance like any other cell (``set_timing_derate -cell_delay``, 5%), because the models' clock-to-output arcs carry no derate of their own. The models leave out the bounds of the crossings between ``cfg_clk`` and ``core_clk`` inside the block, which the writer drops with a warning and which only the block's sign-off covers. In place of the resets' 8.0 ns bound they give plain recovery checks, ``core_rst_n`` against ``cfg_clk`` too, and no removal arcs, so a top that drives the resets from another clock must bound or cut those arcs itself. They give no arcs for ``scan_en`` and ``scan_mode`` and no shift mode.
 
-The sample bus, ``time_sync``, ``core_clk`` and ``core_rst_n`` are on the south edge, spread between the history RAMs of row A so that each lane's bits enter next to the lane that takes them. The event stream, the register port, ``cfg_clk`` and ``cfg_rst_n`` are on the north edge, between the two event RAMs. The scan ports are on the west edge. Signal pins are on Metal2 to Metal5. The order of pins on each edge is written by the floorplan script (``flow/floorplan.py``).
+The SDC view is written at the slow corner. Its port budgets name registers inside the block, so it loads only with the netlist view, and at the fast corner its port slacks differ from the block's own constraints by up to 16.5 ps on ``core_clk`` ports (36.9 ps on ``scan_out[19]``). A top that reads only the abstract and the models takes the clocks and budgets from this page.
 
-Power
------
+Pins
+----
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps. TopMetal2 is left free for the chip's grid, which joins the block from TopMetal2 through vias onto the TopMetal1 straps. The static drop inside the block is held to 3% of the supply from those pins, so the chip grid must keep its own drop down to the block's pins within the chip's remaining budget, since the two drops add.
-
-Clocks and resets
------------------
-
-``core_clk`` (125 MHz) and ``cfg_clk`` (20 MHz) are asynchronous to each other. The block's own trees start at the pins, and the Liberty views carry their insertion delay, so the top balances its registers at the block's ports against that. Both resets are active low, asserted asynchronously and released through synchronizers inside the block, so the top may drive them from any source. In the ``shift`` mode both clocks run at 50 ns, and ``scan_mode`` holds the resets released.
-
-Port budgets
-------------
+The signal pins lie on the south, north and west edges, and none on the east edge. Every pin is a rectangle at the die's edge, 0.2 um along the edge and 0.72 um deep. The table is taken from run 022's routed DEF.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - the block's budget
-     - what the top must meet
-   * - sample bus, ``time_sync``
-     - data arrive 3.6 ns after ``core_clk`` at the block's registers
-     - the ADC array launches within 3.6 ns
-   * - event stream
-     - 4.0 ns inside the block each way
-     - 4.0 ns outside, each way
-   * - register port
-     - 20 ns each way against ``cfg_clk``
-     - 20 ns each way
+   * - edge
+     - pins
+     - count
+     - layer
+     - along the edge (um)
+   * - south
+     - ``sample_data`` of lanes 0, 1, 4 and 5 (bits 0 to 27 and 56 to 83)
+     - 56
+     - Metal2
+     - x 796.32 to 943.68
+   * - south
+     - ``sample_slot[3:0]``, ``time_sync``, ``core_clk``, ``core_rst_n``
+     - 7
+     - Metal2
+     - x 1,652.64 to 1,797.60
+   * - south
+     - ``sample_data`` of lanes 2, 3, 6 and 7 (bits 28 to 55 and 84 to 111)
+     - 56
+     - Metal2
+     - x 2,506.56 to 2,653.44
+   * - north
+     - ``cfg_clk``, ``cfg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - 81
+     - Metal2
+     - x 805.44 to 1,720.80
+   * - north
+     - ``event_valid``, ``event_ready``, ``event_data[63:0]``
+     - 66
+     - Metal2
+     - x 1,733.76 to 2,646.72
+   * - west
+     - ``scan_in`` and ``scan_out`` of chains 1 to 19 (see Scan)
+     - 38
+     - Metal3
+     - y 255.78 to 1,814.82
+   * - west
+     - ``scan_in[0]``, ``scan_out[0]``, ``scan_en``, ``scan_mode``
+     - 4
+     - Metal3
+     - y 1,847.16 to 1,945.86
+
+That makes 119 pins on the south edge, 147 on the north edge and 42 on the west edge, 308 signal pins in all, besides the supply pins (see Power). The south pins stand in the channels between the history RAMs of row A, and the north pins in the gap between the two event RAMs (BRANDER-SEM floorplan, Pins). The order within each group is written by the floorplan script (``flow/floorplan.py``). Every signal port meets a buffer before any logic (sign-off, run 022).
+
+Clocks
+------
+
+``core_clk`` (8.0 ns in the functional mode, 50 ns in the shift mode) and ``cfg_clk`` (50 ns in both) are asynchronous to each other. Each tree starts at its own pin. ``core_clk`` also drives a separate tree that clocks the 19 SRAM clock pins about 1 ns ahead of the registers round them (BRANDER-SEM floorplan, SRAM clock lead). The insertion delays below are those of the project's clock report (``make clock_report``) on run 022's routed layout. The report times the flow's extraction with its capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off scales its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - least (ns)
+     - mean (ns)
+     - most (ns)
+     - skew (ns)
+   * - ``core_clk``
+     - slow (1.08 V, 125 C)
+     - 31,240
+     - 2.364
+     - 2.530
+     - 2.737
+     - 0.372
+   * - ``core_clk``
+     - fast (1.32 V, -40 C)
+     - 31,240
+     - 0.977
+     - 1.052
+     - 1.131
+     - 0.154
+   * - ``cfg_clk``
+     - slow
+     - 85
+     - 0.630
+     - 0.637
+     - 0.643
+     - 0.013
+   * - ``cfg_clk``
+     - fast
+     - 85
+     - 0.268
+     - 0.270
+     - 0.273
+     - 0.005
+
+The SRAM clock pins get ``core_clk`` 1.102 to 1.194 ns after the pin at the slow corner and 0.462 to 0.490 ns at the fast one (clock report, run 022).
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Sign-off's own extraction puts that mean at 2.489 ns (slow), 1.595 ns (typical, 1.20 V, 25 C) and 1.094 ns (fast) for ``core_clk``, and at 0.631, 0.408 and 0.283 ns for ``cfg_clk``, with every register on a port path within 0.140 ns of it (run 022). The top must therefore time the registers that exchange data with the block against these arrivals at each corner. Note that the ``core_clk`` arrival moves by 1.395 ns between the slow and the fast corner.
+
+Port budgets
+------------
+
+Each budget is a delay outside the block, counted from the mean clock arrival at the block's registers. The time left inside is the period less that delay, and the block's own path fits in it with the 0.25 ns setup uncertainty and a 5% derate. The least delay outside is 0 ns each way, with 0.05 ns of hold uncertainty, so an input must hold until the clock edge reaches the block's registers, and an output holds at least until then. The functional ports' budgets are the specification's, and the project's sign-off configuration keeps them in the shift mode too. The scan ports have a fifth of their clock's period outside each way. Sign-off drives every input from an ``sg13g2_buf_2`` and loads every output with 20 fF, so a top that differs must time the ports with its own drivers and loads.
+
+The slack is sign-off's for run 022, the worst over the ports of each row. Setup is worst at the slow corner and hold at the fast one, and hold is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - outside (ns)
+     - left inside, func and shift (ns)
+     - setup slack, func (ns)
+     - setup slack, shift (ns)
+     - hold slack (ns)
+   * - ``sample_data``, ``sample_slot``
+     - in
+     - ``core_clk``
+     - 3.6
+     - 4.4 and 46.4
+     - +1.941
+     - +43.941
+     - +0.169
+   * - ``time_sync``
+     - in
+     - ``core_clk``
+     - 3.6
+     - 4.4 and 46.4
+     - +2.517
+     - +44.517
+     - +0.259
+   * - ``event_ready``
+     - in
+     - ``core_clk``
+     - 4.0
+     - 4.0 and 46.0
+     - +0.587
+     - +42.587
+     - +0.202
+   * - ``event_data``, ``event_valid``
+     - out
+     - ``core_clk``
+     - 4.0
+     - 4.0 and 46.0
+     - +2.432
+     - +44.432
+     - +0.198
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``cfg_clk``
+     - 20.0
+     - 30.0
+     - +27.156
+     - +27.156
+     - +0.158
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - ``cfg_clk``
+     - 20.0
+     - 30.0
+     - +28.325
+     - +28.325
+     - +0.215
+   * - ``scan_in[0]``
+     - in
+     - ``cfg_clk``
+     - 10.0
+     - 40.0
+     - +37.428
+     - +37.428
+     - +0.521
+   * - ``scan_out[0]``
+     - out
+     - ``cfg_clk``
+     - 10.0
+     - 40.0
+     - +37.733
+     - +37.733
+     - +0.558
+   * - ``scan_in[19:1]``
+     - in
+     - ``core_clk``
+     - 1.6 (func), 10.0 (shift)
+     - 6.4 and 40.0
+     - +4.105
+     - +37.705
+     - +0.148
+   * - ``scan_out[19:1]``
+     - out
+     - ``core_clk``
+     - 1.6 (func), 10.0 (shift)
+     - 6.4 and 40.0
+     - +3.853
+     - +37.453
+     - +0.147
+
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes (see Scan), so sign-off times no change of either. The resets have no budget against a clock. Inside the block each reset is bounded to 8.0 ns from its pin to every synchronizer and clear pin, which run 022 met by 3.059 ns at the slow corner.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own clock domain, so the top may drive them from any source without timing them to either clock. What each reset does at the ports is specified in the interface description (BRANDER-SEM interface, Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - edge
+     - released after
+     - clears
+   * - ``core_rst_n``
+     - south
+     - two ``core_clk`` edges, and two ``cfg_clk`` edges on the register port's side
+     - the core's registers, lane FIFOs, windows, pairing and event buffer (not ``cal_ram``), with ``event_valid`` low from the assertion
+   * - ``cfg_rst_n``
+     - north
+     - two ``cfg_clk`` edges
+     - the register port's handshake, with ``reg_ack`` low at once
+
+Both resets must be asserted at power-up. Assertion needs no clock, but a release takes effect only at the edges of its own clock, so each domain leaves reset only once its clock runs. The top may release the two resets in either order and at any time apart, and may later assert either one alone. A register access may start at the first ``cfg_clk`` edge after either reset ends. While the port still sees the core reset the access is held, and it is performed once the core has left reset, so an acknowledge never belongs to an access that a reset discarded. Samples and ``time_sync`` are taken from the second ``core_clk`` edge after ``core_rst_n`` rises, and a core reset restarts the lanes' warm-up. ``scan_mode`` holds both resets released, whatever the reset pins do.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, the top layer of its grid (BRANDER-SEM floorplan, Power grid). In run 022 each rail has 58 pin shapes. Of these, 57 are upright straps 4 um wide over the core's whole height (y 10.7 to 2,158.6 um), and one is a short shape 2 um wide by the east edge, over the filler rows beside the history RAM of lane 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - full-height straps
+     - strap centres x (um)
+     - short shape (um)
+   * - ``VDD``
+     - 57
+     - 60.08 to 3,420.08, every 60
+     - x 3,434.14 to 3,436.14, y 974.61 to 1,210.23
+   * - ``VSS``
+     - 57
+     - 30.08 to 3,390.08, every 60
+     - x 3,438.70 to 3,440.70, y 975.02 to 1,209.82
+
+The chip's grid joins the block from TopMetal2 alone, with TopVia2 cuts where its straps cross the block's straps of the same rail. Every TopMetal1 pin shape of both rails must be reached from TopMetal2, the two short shapes included. Sign-off's static drop treats each of the 58 shapes of a rail as an ideal source, so the drop below holds only where the chip's grid lands on all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 022
+   * - power on the workload, typical corner (1.20 V, 25 C)
+     - 219.7 mW
+   * - mean current from ``VDD`` (the power at 1.20 V)
+     - 183 mA
+   * - of which the SRAMs
+     - 80.3 mW
+   * - of which the clock network
+     - 33.8 mW
+   * - of which leakage
+     - 0.04 mW
+   * - static drop inside the block, ``VDD``
+     - 0.056% (0.675 mV), against a share of 3%
+   * - static drop inside the block, ``VSS``
+     - 0.043% (0.521 mV), against a share of 3%
+
+The power is sign-off's, over the 240 us of the testbench's workload run with ``core_clk`` at 8 ns and ``cfg_clk`` at 50 ns. Its activity comes from a simulation without cell delays, so glitch power is left out. The drop is static, at the typical corner with the workload's currents. The specification's limits give the block 3% of the supply on each rail. That is the block's share of the chip's budget, because the chip grid's drop to the block's pins adds to the block's own. The chip grid must therefore keep its drop down to the TopMetal1 straps within what the chip's budget leaves after that share.
+
+Routing over the block
+----------------------
+
+Run 022 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' pins. Its grid has rails on Metal1 and straps on Metal5 and TopMetal1, joined by via stacks. The SRAMs use Metal1 to Metal4. Its routed DEF and GDS hold no shape on TopVia2 or TopMetal2, and sign-off found no net above Metal5 and no supply above TopMetal1. The top must route nothing over the block on Metal1 to TopMetal1, and TopMetal2 is free for the chip's grid and its own wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - in the block (run 022)
+     - the top over the block
+   * - Metal1
+     - cells' pins, rails along the rows
+     - nothing
+   * - Metal2
+     - signals (2.63 m), SRAM pins
+     - nothing
+   * - Metal3
+     - signals (4.41 m)
+     - nothing
+   * - Metal4
+     - signals (3.12 m), SRAM supply pins
+     - nothing
+   * - Metal5
+     - signals (3.63 m), straps over the SRAMs
+     - nothing
+   * - TopMetal1
+     - ``VDD`` and ``VSS`` straps, the supply pins
+     - nothing but the TopVia2 cuts onto the straps
+   * - TopMetal2
+     - none
+     - the chip's grid and wires
+
+Scan
+----
+
+The flow replaces every flip-flop with its scan twin and stitches 20 chains after placement. In the RTL the scan outputs are tied low, so only the routed netlist shifts. Chain 0 holds the ``cfg_clk`` flip-flops, and chains 1 to 19 the ``core_clk`` flip-flops in bands of equal count from south to north, each with both of its pins on the west edge beside its band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - ``scan_en``
+     - ``scan_mode``
+     - resets
+   * - ``func``
+     - 8.0 ns
+     - 50 ns
+     - 0
+     - 0
+     - released through their synchronizers
+   * - ``shift``
+     - 50 ns
+     - 50 ns
+     - 1
+     - 1
+     - held released by ``scan_mode``
+
+In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` holds both resets released. ``scan_out[i]`` gives the bit taken at ``scan_in[i]`` exactly one chain length of rising edges later, not inverted. The longest chain takes 1,645 shift cycles, 82.3 us at 20 MHz. ``scan_mode`` is set before a test starts and holds still through it. Sign-off times the ``func`` and ``shift`` modes alone, each with ``scan_en`` and ``scan_mode`` held, so a capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) and the changes of ``scan_en`` between shift and capture are not signed off. In the ``shift`` mode run 022 met setup by 4.939 ns at the slow corner and hold by 0.077 ns at the fast one.
+
+The chain lengths below are those of the floorplan check on run 022's routed DEF, and the pin places those of the same DEF (x = 0.36 um, Metal3). The project's shift simulation passed a pseudo-random sequence through all 20 chains of run 022's routed netlist, with both clocks at 50 ns for 1,709 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - ``scan_in`` y (um)
+     - ``scan_out`` y (um)
+   * - 0
+     - ``cfg_clk``
+     - 85
+     - 1,847.16
+     - 1,879.92
+   * - 1
+     - ``core_clk``
+     - 1,644
+     - 255.78
+     - 294.42
+   * - 2
+     - ``core_clk``
+     - 1,644
+     - 333.90
+     - 372.96
+   * - 3
+     - ``core_clk``
+     - 1,644
+     - 411.60
+     - 451.08
+   * - 4
+     - ``core_clk``
+     - 1,644
+     - 489.72
+     - 529.20
+   * - 5
+     - ``core_clk``
+     - 1,645
+     - 568.26
+     - 606.90
+   * - 6
+     - ``core_clk``
+     - 1,644
+     - 646.38
+     - 685.44
+   * - 7
+     - ``core_clk``
+     - 1,644
+     - 724.50
+     - 763.56
+   * - 8
+     - ``core_clk``
+     - 1,644
+     - 802.20
+     - 841.68
+   * - 9
+     - ``core_clk``
+     - 1,644
+     - 880.74
+     - 919.38
+   * - 10
+     - ``core_clk``
+     - 1,645
+     - 958.86
+     - 1,224.30
+   * - 11
+     - ``core_clk``
+     - 1,644
+     - 1,257.48
+     - 1,290.24
+   * - 12
+     - ``core_clk``
+     - 1,644
+     - 1,322.58
+     - 1,355.76
+   * - 13
+     - ``core_clk``
+     - 1,644
+     - 1,388.52
+     - 1,421.28
+   * - 14
+     - ``core_clk``
+     - 1,644
+     - 1,453.62
+     - 1,486.80
+   * - 15
+     - ``core_clk``
+     - 1,645
+     - 1,519.56
+     - 1,552.32
+   * - 16
+     - ``core_clk``
+     - 1,644
+     - 1,585.08
+     - 1,617.84
+   * - 17
+     - ``core_clk``
+     - 1,644
+     - 1,650.60
+     - 1,683.36
+   * - 18
+     - ``core_clk``
+     - 1,644
+     - 1,716.12
+     - 1,748.88
+   * - 19
+     - ``core_clk``
+     - 1,645
+     - 1,781.64
+     - 1,814.82
+
+The 20 chains hold all 31,325 flip-flops of the block. ``scan_en`` stands at y = 1,913.10 um and ``scan_mode`` at y = 1,945.86 um.
