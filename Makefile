@@ -143,6 +143,7 @@ test:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench -j 4 --out build/signoff/test
 
 include scripts/checks.mk
+include scripts/proofs.mk
 include tools/checks.mk
 include tools/views.mk
 include scripts/pictures.mk
