@@ -1,14 +1,14 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 022 in ``runs/``, except where another run is named. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 022 in ``runs/``, except where another run is named. The release run 024 rebuilt the same layout byte for byte, so its figures are the same. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
-The README's picture shows run 022's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
+The README's picture shows run 024's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
 
 .. image:: layout_routed.png
    :width: 640
 
-Routing of run 022 by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 59.9% of the Metal4 tracks and 15.8% of the Metal2 tracks. Over the whole die the wires take 16.7% of the Metal2 tracks, 24.7% of Metal3, 19.9% of Metal4 and 20.3% of Metal5.
+Routing of run 024 by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 59.9% of the Metal4 tracks and 15.8% of the Metal2 tracks. Over the whole die the wires take 16.7% of the Metal2 tracks, 24.7% of Metal3, 19.9% of Metal4 and 20.3% of Metal5.
 
 Outline
 -------
@@ -80,20 +80,20 @@ Run 022 is the first layout in the fixed outline. After routing its cells fill 6
 Cells against the plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The plan estimated about 94,000 cells at synthesis and about 16,000 more from the clock tree, the scan-enable and reset trees, repair and hold cells, which is the requirements' estimate of about 110,000 cells as placed. Run 022 has 133,885 standard cells at synthesis and 172,464 after routing, 57% above that estimate. The design was neither padded nor cut to approach it, and at 8 clusters a side synthesis saved only 4.1% (run 007). The outline never rested on the estimate. Until the freeze it followed the measured area by the rule above, and at the freeze it was fixed from the measured area after routing.
+The plan estimated about 94,000 cells at synthesis and about 16,000 more from the clock tree, the scan-enable and reset trees, repair and hold cells, which is the requirements' estimate of about 110,000 cells as placed. Run 024 has 133,885 standard cells at synthesis and 172,464 after routing, 57% above that estimate. The design was neither padded nor cut to approach it, and at 8 clusters a side synthesis saved only 4.1% (run 007). The outline never rested on the estimate. Until the freeze it followed the measured area by the rule above, and at the freeze it was fixed from the measured area after routing.
 
 Both counts are of standard cells. The synthesized count is every cell instance of the synthesized netlist except the 11 SRAMs, as the floorplan script and sign-off's ``synth_cells`` count it. The routed count is every instance of the final layout except the fill cells and the SRAMs, as the flow's final report (``finish__design__instance__count__stdcell``) and sign-off's ``placed_cells`` count it, so it includes the tie cells and antenna diodes. The kit's cell library has no tap cell, so the layout has none. The tables below take both counts apart unit by unit and reconcile them.
 
 .. begin unit_sizes
 
-Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesized netlist and the final DEF of run 022. Areas are the cells' LEF outlines.
+Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesized netlist and the final DEF of run 024. Areas are the cells' LEF outlines.
 
 .. list-table:: Cells against the plan's estimate
    :header-rows: 1
 
    * - part
      - plan (cells)
-     - run 022 (cells)
+     - run 024 (cells)
    * - eight lanes
      - 46,000
      - 49,526

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page come from run 022, the signed-off layout, and from the project's own checks on it (``make checks check_floorplan``). Coordinates are in the die, with the origin at its south-west corner.
+BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page come from run 022, the first signed-off layout in this outline, and from the project's own checks on it (``make checks check_floorplan``). The release run 024 rebuilt the same layout byte for byte, and its sign-off and checks gave the same figures. Coordinates are in the die, with the origin at its south-west corner.
 
 Views
 -----

@@ -196,7 +196,7 @@ The fanout of a register bit is the number of pins that it drives through buffer
 
 .. begin duplicates report
 
-Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 022's routed layout.
+Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 024's routed layout.
 
 .. list-table:: Registers duplicated for fanout
    :header-rows: 1

@@ -24,3 +24,5 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 020,2026-12-21,6ce344c,GDS,173514,3282732,-0.070,-0.070,0.107,2233,0,run 019 rebuilt in an empty folder with the same figures; WNS in the flow's terms; the stage figure timed on the capacitance scaled as sign-off's reads the matrix at 85.2% (one endpoint over); repair after routing in three rounds did not converge (-0.029 and -0.041 ns after round 3)
 021,2026-12-21,73d962f,sign-off,173829,3307318,0.058,0.000,0.092,2552,0,one-hot select in the matrix; SIGNOFF PASS; stages at 83.3% (lanes) 82.0% (sorters) 82.4% (matrix); sign-off WNS and hold
 022,2026-12-21,78d8a02,sign-off,172464,3292284,0.149,0.000,0.077,1961,0,outline fixed at the freeze (3433.44 x 2147.04 um core) with the compare fences at 48%; utilization 65.8%; SIGNOFF PASS; worst stage 82.7%; sign-off WNS and hold
+023,2026-12-21,317bce4,GDS,172464,3292284,,,,1961,0,clean rebuild of 317bce4 (make signoff): final DEF byte for byte run 022's; project checks passed; the sign-off was stopped by the machine's memory with the extra-rule DRC beside it and then stopped by hand once later commits changed the checks; the hand-off views were read back from its database
+024,2026-12-21,1debec4,sign-off,172464,3292284,0.149,0.000,0.077,1961,0,release run: make signoff from a clean clone; final DEF byte for byte run 022's; SIGNOFF PASS with the die_area_um2 goal met; project checks and views read-back passed; sign-off WNS and hold
