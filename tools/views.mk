@@ -3,7 +3,7 @@ VIEW_THREADS ?= 4
 VIEW_RUN = $(LAYPNR) -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_LAYOUT = $(RESULTS)/6_final.odb
 VIEW_STEM = $(VIEWS)/$(DESIGN_NAME)
-VIEW_FILES = $(addprefix $(VIEW_STEM),.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_FILES = $(addprefix $(VIEW_STEM),.lef .v _slow.sdc _fast.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 
 .PHONY: views final_layout_changes
 views: $(VIEW_FILES)
@@ -24,11 +24,19 @@ $(VIEW_STEM)_slow.spef $(VIEW_STEM)_fast.spef &: $(VIEWS)/final_layout.id flow/s
 	python3 flow/scale_spef.py $(RESULTS)/6_final.spef --corner 1.12 $(VIEW_STEM)_slow.spef --corner 0.88 $(VIEW_STEM)_fast.spef \
 	  || (rm -f $(VIEW_STEM)_slow.spef $(VIEW_STEM)_fast.spef; false)
 
-# abstract, netlist and functional constraints
-$(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM).sdc &: $(VIEWS)/final_layout.id $(VIEW_STEM)_slow.spef $(SDC_FILE) tools/views/write_views.tcl
-	VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$(VIEW_STEM)_slow.spef VIEW_SDC=$(SDC_FILE) VIEW_OUT=$(VIEW_STEM) \
+# abstract and netlist
+$(VIEW_STEM).lef $(VIEW_STEM).v &: $(VIEWS)/final_layout.id $(VIEW_STEM)_slow.spef tools/views/write_views.tcl
+	VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$(VIEW_STEM)_slow.spef VIEW_OUT=$(VIEW_STEM) \
 	  $(VIEW_RUN) tools/views/write_views.tcl > $(VIEWS)/views.log 2>&1 \
-	  || (rm -f $(VIEW_STEM).lef $(VIEW_STEM).v $(VIEW_STEM).sdc; tail -20 $(VIEWS)/views.log; false)
+	  || (rm -f $(VIEW_STEM).lef $(VIEW_STEM).v; tail -20 $(VIEWS)/views.log; false)
+
+# Functional constraints for each corner, in a session of its own: the port
+# budgets count from the clock arrivals of the corner that is loaded, and
+# write_sdc ties the driving cells to its library.
+$(VIEW_STEM)_%.sdc: $(VIEWS)/final_layout.id $(VIEW_STEM)_%.spef $(SDC_FILE) tools/views/write_constraints.tcl
+	VIEW_LAYOUT=$(VIEW_LAYOUT) VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEW_STEM)_$*.spef VIEW_SDC=$(SDC_FILE) VIEW_OUT=$@ \
+	  $(VIEW_RUN) tools/views/write_constraints.tcl > $(VIEWS)/constraints_$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(VIEWS)/constraints_$*.log; false)
 
 # The timing models are written from constraints without the inputs' driving
 # cell, because the model would count it into every arc from a port, the
@@ -88,10 +96,10 @@ $(READBACK)/model_%.csv: $(VIEW_STEM)_%.lib $(VIEW_STEM).lef scripts/views_readb
 	  $(READBACK_RUN) scripts/views_readback_timing.tcl > $(READBACK)/model_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(READBACK)/model_$*.log; false)
 
-$(READBACK)/handoff_%.csv: $(VIEW_STEM).sdc $(VIEW_STEM).v $(VIEW_STEM)_%.spef scripts/views_readback_constraints.tcl
+$(READBACK)/handoff_%.csv: $(VIEW_STEM)_%.sdc $(VIEW_STEM).v $(VIEW_STEM)_%.spef scripts/views_readback_constraints.tcl
 	@mkdir -p $(READBACK)
 	READBACK_LEFS="$(KIT_LEFS)" READBACK_LIBS="$(VIEW_LIBS_$*)" READBACK_NETLIST=$(VIEW_STEM).v \
-	  READBACK_SPEF=$(VIEW_STEM)_$*.spef READBACK_SDC=$(VIEW_STEM).sdc READBACK_OUT=$(READBACK)/handoff_$* \
+	  READBACK_SPEF=$(VIEW_STEM)_$*.spef READBACK_SDC=$(VIEW_STEM)_$*.sdc READBACK_OUT=$(READBACK)/handoff_$* \
 	  $(READBACK_RUN) scripts/views_readback_constraints.tcl > $(READBACK)/handoff_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(READBACK)/handoff_$*.log; false)
 	@! grep -H 'WARNING\|ERROR' $(READBACK)/handoff_$*.log || (rm -f $@; false)
@@ -104,12 +112,11 @@ $(READBACK)/project_%.csv: $(SDC_FILE) $(VIEW_STEM).v $(VIEW_STEM)_%.spef script
 	  || (rm -f $@; tail -20 $(READBACK)/project_$*.log; false)
 
 # The models leave out the resets' removal checks, which the functional mode
-# holds false, and the hand-off SDC is written at the slow corner, whose
-# clock arrivals pick the registers that its port budgets count from.
+# holds false.
 $(READBACK)/timing.txt: $(foreach corner,slow fast,$(addprefix $(READBACK)/,model_$(corner).csv flat_$(corner).csv handoff_$(corner).csv project_$(corner).csv)) \
-                        $(VIEW_STEM).sdc scripts/views_readback_timing.py
+                        $(VIEW_STEM)_slow.sdc $(VIEW_STEM)_fast.sdc scripts/views_readback_timing.py
 	python3 scripts/views_readback_timing.py \
 	  $(foreach corner,slow fast,--models $(corner) $(READBACK)/model_$(corner).csv $(READBACK)/flat_$(corner).csv) \
 	  $(foreach corner,slow fast,--constraints $(corner) $(READBACK)/handoff_$(corner).csv $(READBACK)/project_$(corner).csv) \
-	  --sdc $(VIEW_STEM).sdc --judged slow --left-out '*_rst_n:hold' --tolerance 0.005 > $@.tmp 2>&1 || (cat $@.tmp; false)
+	  --sdc $(VIEW_STEM)_slow.sdc $(VIEW_STEM)_fast.sdc --judged slow fast --left-out '*_rst_n:hold' --tolerance 0.005 > $@.tmp 2>&1 || (cat $@.tmp; false)
 	@mv $@.tmp $@
