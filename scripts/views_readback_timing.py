@@ -118,7 +118,7 @@ def main():
                         help="figures of one corner's model and of flat timing")
     parser.add_argument("--constraints", nargs=3, action="append", default=[], metavar=("CORNER", "HANDOFF", "PROJECT"),
                         help="slacks under the hand-off SDC and under the project's SDC")
-    parser.add_argument("--sdc", help="the hand-off SDC, whose text is checked")
+    parser.add_argument("--sdc", nargs="*", default=[], help="the hand-off SDC files, whose text is checked")
     parser.add_argument("--judged", nargs="*", default=[], help="corners at which the two SDCs must agree")
     parser.add_argument("--tolerance", type=float, default=0.005, help="ns, at each port")
     parser.add_argument("--left-out", nargs="*", default=[], help="PORT:CHECK patterns that the models leave out")
@@ -127,8 +127,8 @@ def main():
     faults = []
     for corner, model, flat in args.models:
         compare_models(corner, model, flat, args.tolerance, args.left_out, faults)
-    if args.sdc:
-        check_sdc_text(args.sdc, faults)
+    for path in args.sdc:
+        check_sdc_text(path, faults)
     for corner, handoff, project in args.constraints:
         compare_constraints(corner, handoff, project, args.judged, faults)
 
