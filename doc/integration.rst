@@ -24,15 +24,15 @@ Views
    * - extracted netlist and SPEF
      - flat timing of the top with the block's parasitics
      - ``make views``
-   * - SDC
-     - the block's own constraints in the functional mode, for the top's budgets
+   * - SDC, slow and fast
+     - the block's own constraints in the functional mode at each corner, for the top's budgets
      - ``make views``, from ``constraints/brander_sem.sdc``
 
 ``make views`` writes them into ``build/views`` from the routed database, after ``make gds``, and ``make views_check`` reads them back as the top reads them. The read-back of run 023's views is recorded in ``runs/`` (run 023, hand-off views read back). In it the abstract matched the routed DEF and the GDS in outline and in every pin's name, direction, layer and place, with each pin left open in the obstructions, and the netlist view held the routed DEF's instances less the fill cells. The timing models came within 2.3 ps of flat timing of the netlist view at the slow corner and within 1.1 ps at the fast corner, so the top can rely on them to 5 ps.
 
 That accuracy holds only if the top derates the block's instance like any other cell (``set_timing_derate -cell_delay``, 5%), because the models' clock-to-output arcs carry no derate of their own. The models leave out the bounds of the crossings between ``cfg_clk`` and ``core_clk`` inside the block, which the writer drops with a warning and which only the block's sign-off covers. In place of the resets' 8.0 ns bound they give plain recovery checks, ``core_rst_n`` against ``cfg_clk`` too, and no removal arcs, so a top that drives the resets from another clock must bound or cut those arcs itself. They give no arcs for ``scan_en`` and ``scan_mode`` and no shift mode.
 
-The SDC view is written at the slow corner. Its port budgets name registers inside the block, so it loads only with the netlist view, and at the fast corner its port slacks differ from the block's own constraints by up to 16.5 ps on ``core_clk`` ports (36.9 ps on ``scan_out[19]``). A top that reads only the abstract and the models takes the clocks and budgets from this page.
+An SDC view is written for each corner in a session of its own, since the port budgets count from the clock arrivals of the corner that is loaded. Its port budgets name registers inside the block, so it loads only with the netlist view. Read with the views alone, each gave the same 614 slacks as the block's own constraints at its corner, within 0.5 ps (run 024). A top that reads only the abstract and the models takes the clocks and budgets from this page.
 
 Pins
 ----

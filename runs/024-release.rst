@@ -59,4 +59,12 @@ The flow took 7 minutes, the sign-off 35 and the checks 9, on 8 threads each. Th
 
 The rtl check draws its random cycles anew on every run, so the count of points that rest on them moved by three.
 
-Run 023, the clean rebuild of commit 317bce4 that came before, gave the same final DEF and passed the project's checks. Its sign-off was stopped by the machine's memory twice, once with the DRC run of the kit's extra rules and other work beside it, and then by hand, since later commits had changed the checks. The extra rules' DRC run was itself stopped by the machine's memory twice beside the sign-off, so it runs alone on this run's GDS (see the README). The hand-off views were read back first from run 023's database (run 023's record), and again from this run's, with the same figures.
+Run 023, the clean rebuild of commit 317bce4 that came before, gave the same final DEF and passed the project's checks. Its sign-off was stopped by the machine's memory twice, once with the DRC run of the kit's extra rules and other work beside it, and then by hand, since later commits had changed the checks. The extra rules' DRC run was itself stopped by the machine's memory twice beside the sign-off, so it runs alone on this run's GDS (see the README). The hand-off views were read back first from run 023's database (run 023's record), and again from this run's, with the same figures. The single hand-off SDC, written at the slow corner, left port slacks at the fast corner up to 36.9 ps away from the block's own constraints, because its port budgets counted from the slow corner's clock arrivals. The view writer now writes an SDC for each corner in a session of its own (commit 8d30e50), and the read-back judges both corners. The views were written again from a fresh clone of commit 85cc15a with this run's flow results, and ``make views_check`` passed in 2 minutes:
+
+.. code-block:: text
+
+   clock core_clk 8 ns, clock cfg_clk 50 ns; 614 slacks compared, 0 differ by over 0.5 ps, largest +0.0 ps (cfg_rst_n setup)
+   clock core_clk 8 ns, clock cfg_clk 50 ns; 614 slacks compared, 0 differ by over 0.5 ps, largest +0.0 ps (cfg_rst_n setup)
+   VIEWS TIMING PASS: 0 faults
+
+The slow-corner SDC read at the fast corner, as before the change, fails the same comparison with 446 slacks off.
