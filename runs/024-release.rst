@@ -69,4 +69,4 @@ Run 023, the clean rebuild of commit 317bce4 that came before, gave the same fin
 
 The slow-corner SDC read at the fast corner, as before the change, fails the same comparison with 446 slacks off.
 
-Continuous integration (``.ci/run``) passed on a fresh clone of commit 1debec4 with an empty home folder in 18.6 minutes (``ci: 6 passed, 0 failed``). The commits after it change no file that the script reads.
+Continuous integration (``.ci/run``) passed on a fresh clone of commit 1debec4 with an empty home folder in 18.6 minutes (``ci: 6 passed, 0 failed``). The commits after it change the views' rules and scripts, which the script's targets do not use, and documents.
