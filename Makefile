@@ -133,6 +133,17 @@ signoff: gds
 	$(MAKE) --no-print-directory checks check_floorplan
 	@test "$$(cat build/signoff/full.status)" = 0 || { echo "the sign-off failed"; false; }
 
+# the kit's extra DRC rules, which the whole sign-off leaves out at this size;
+# they take about three hours and must not share the machine's memory with
+# another sign-off run
+.PHONY: extra_drc
+extra_drc: gds
+	@mkdir -p build/signoff
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 3/patience = 20/' \
+	  signoff/$(DESIGN_NAME).toml > build/signoff/$(DESIGN_NAME)_extra_rules.toml
+	@grep -q '^extra_rules = true' build/signoff/$(DESIGN_NAME)_extra_rules.toml || { echo "extra_drc: no extra_rules line to set"; false; }
+	signoff run build/signoff/$(DESIGN_NAME)_extra_rules.toml --only drc -j 3 --out build/signoff/extra_drc
+
 clean_flow:
 	rm -rf $(WORK_HOME)
 
