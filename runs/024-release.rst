@@ -71,7 +71,7 @@ The slow-corner SDC read at the fast corner, as before the change, fails the sam
 
 Continuous integration (``.ci/run``) passed on a fresh clone of commit 1debec4 with an empty home folder in 18.6 minutes (``ci: 6 passed, 0 failed``). The commits after it change the views' rules and scripts, which the script's targets do not use, and documents.
 
-The kit's extra DRC rules were run on this run's GDS on their own (``make extra_drc``: the sign-off's DRC check with ``extra_rules = true``, three cores). Every group gave no marker. The whole check took 2 hours 41 minutes, and the group of well, active and fill rules 2 hours 29 minutes on one core, in at most 10.3 GB. The check passed on the database comparison (no shape or cell of the database missing from the GDS) and on 862 rules. Density was not checked.
+The kit's extra DRC rules were run on this run's GDS on their own: the sign-off's DRC check on three cores, with the configuration that ``make extra_drc`` writes (``extra_rules = true``) and its files pointing at copies of this run's GDS, DEF and netlist. Every group gave no marker. The whole check took 2 hours 41 minutes, and the group of well, active and fill rules 2 hours 29 minutes on one core, in at most 10.3 GB. The check passed on the database comparison (no shape or cell of the database missing from the GDS) and on 862 rules. Density was not checked.
 
 .. code-block:: text
 
