@@ -26,7 +26,7 @@ $(CHECKS)/layout.def $(CHECKS)/layout.v &: $(CHECKS)/layout.id scripts/write_lay
 	  || (tail -20 $(CHECKS)/layout.log; false)
 
 # stage figure: every endpoint of the lanes, sorters and matrix at the slow corner
-$(CHECKS)/stage_timing.rpt: $(CHECKS)/layout.id $(SDC_FILE) scripts/stage_timing.tcl scripts/load_layout.tcl $(CORNER_SPEFS)
+$(CHECKS)/stage_timing.rpt: $(CHECKS)/layout.id $(SDC_FILE) scripts/stage_timing.tcl scripts/stage_paths.tcl scripts/load_layout.tcl $(CORNER_SPEFS)
 	$(CHECK_ENV) $(call CORNER_SPEF,slow) CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(CHECKS)/stage_timing \
 	  $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/stage_timing.tcl > $(CHECKS)/stage_timing.log 2>&1 \
 	  || (rm -f $@; tail -20 $(CHECKS)/stage_timing.log; false)
