@@ -37,7 +37,8 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(FLOORPLAN_DIR)/floorplan.json: $(SYNTH_NETLIST) flow/floorplan.py flow/config.mk
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --cell-lef $(CELL_LEF_FILE) \
-	  --macro-lef $(ADDITIONAL_LEFS) --out $(FLOORPLAN_DIR) $(if $(CORE_SIZE),--core $(CORE_SIZE))
+	  --macro-lef $(ADDITIONAL_LEFS) --out $(FLOORPLAN_DIR) $(if $(CORE_SIZE),--core $(CORE_SIZE)) \
+	  $(if $(LANE_BAND),--lane-band $(LANE_BAND))
 
 $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(SDC_FILE) flow/config.mk flow/tracks.tcl \
                             flow/fastroute.tcl flow/pdn.tcl flow/scan.tcl flow/regions.tcl flow/post_floorplan.tcl

@@ -25,6 +25,10 @@ export CORNERS = slow fast
 # the outline fixed at the RTL freeze: 66% utilization by run 021's cells
 # after routing, in a 1.6:1 core
 CORE_SIZE ?= 3433.44 2147.04
+# the lane band of release 1.0, which fixes row B and the back end's fences;
+# derived again from a netlist with fewer register bridge flip-flops, it grows
+# by one row and leaves the back sorter 3.8 um too wide for its side
+LANE_BAND ?= 752.22
 -include $(FLOORPLAN_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl

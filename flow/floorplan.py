@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="a frozen core size in um, in place of the one derived from the netlist")
+    parser.add_argument("--lane-band", type=float, metavar="HEIGHT",
+                        help="a frozen lane band height in um, in place of the one derived from the netlist")
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -191,7 +193,10 @@ def main():
     back_area = cell_area - lane_area
     free_height = core_height - 2 * history_height
     back_macros = 2 * (event_width + 2 * HALO) * (event_height + HALO) + (cal_width + 2 * HALO) * (cal_height + 2 * HALO)
-    lane_height = snap(lane_area / cell_area * (free_height - back_macros / core_width), ROW_HEIGHT)
+    if args.lane_band:
+        lane_height = snap(args.lane_band, ROW_HEIGHT)
+    else:
+        lane_height = snap(lane_area / cell_area * (free_height - back_macros / core_width), ROW_HEIGHT)
     row_b_y = history_height + lane_height
     back_y = row_b_y + history_height
     back_height = core_height - back_y
