@@ -80,6 +80,41 @@ $(REPORTS)/5_1_grt_summary.txt: $(RESULTS)/5_1_grt.odb flow/report_timing.tcl
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_1_grt_timing STAGE=5_1_grt PARASITICS=global_routing
 	cat $@
 
+# registers that the RTL duplicates for fanout: their worst paths, and the
+# stage figure, at placement and global route
+REGISTER_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/register_paths.tcl
+STAGE_VERDICT = grep -q '^STAGE FIGURE [A-Z]*: worst stage uses'
+
+.PHONY: register_paths variant
+register_paths: $(REPORTS)/3_place_registers.txt $(REPORTS)/5_1_grt_registers.txt
+
+$(REPORTS)/3_place_registers.txt: $(RESULTS)/3_place.odb flow/register_paths.tcl scripts/stage_paths.tcl scripts/stage_figure.py
+	$(REGISTER_REPORT) RUN_LOG_NAME_STEM=3_place_registers STAGE=3_place PARASITICS=placement
+	python3 scripts/stage_figure.py $(REPORTS)/3_place_stage.rpt > $(REPORTS)/3_place_stage.txt; $(STAGE_VERDICT) $(REPORTS)/3_place_stage.txt
+	cat $@ $(REPORTS)/3_place_stage.txt
+
+$(REPORTS)/5_1_grt_registers.txt: $(RESULTS)/5_1_grt.odb flow/register_paths.tcl scripts/stage_paths.tcl scripts/stage_figure.py
+	$(REGISTER_REPORT) RUN_LOG_NAME_STEM=5_1_grt_registers STAGE=5_1_grt PARASITICS=global_routing
+	python3 scripts/stage_figure.py $(REPORTS)/5_1_grt_stage.rpt > $(REPORTS)/5_1_grt_stage.txt; $(STAGE_VERDICT) $(REPORTS)/5_1_grt_stage.txt
+	cat $@ $(REPORTS)/5_1_grt_stage.txt
+
+# a variant of the RTL: a patch from variants/ on a copy of rtl/ in the build
+# folder, taken through global route with the flow's settings; VARIANT_BASE
+# names the commit whose rtl/ the patch is written against, and the copy is
+# updated by content, so that an unchanged patch reruns nothing
+VARIANT ?= single_registers
+VARIANT_BASE ?=
+VARIANT_HOME = $(CURDIR)/build/variants/$(VARIANT)
+
+variant:
+	rm -rf $(VARIANT_HOME)/new
+	mkdir -p $(VARIANT_HOME)/new $(VARIANT_HOME)/rtl
+	$(if $(VARIANT_BASE),git archive $(VARIANT_BASE) rtl | tar -x -C $(VARIANT_HOME)/new,cp -r rtl $(VARIANT_HOME)/new/)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(VARIANT_HOME)/new < variants/$(VARIANT).patch
+	rsync -rc --delete $(VARIANT_HOME)/new/rtl/ $(VARIANT_HOME)/rtl/
+	$(MAKE) --no-print-directory register_paths WORK_HOME=$(VARIANT_HOME)/flow \
+	  RTL_FILES="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))"
+
 # detailed route, then the repair of what routing left and the fill cells
 route: $(REPORTS)/5_route_summary.txt
 
