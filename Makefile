@@ -100,8 +100,9 @@ $(REPORTS)/5_1_grt_registers.txt: $(RESULTS)/5_1_grt.odb flow/register_paths.tcl
 
 # a variant of the RTL: a patch from variants/ on a copy of rtl/ in the build
 # folder, taken through global route with the flow's settings; VARIANT_BASE
-# names the commit whose rtl/ the patch is written against, and the copy is
-# updated by content, so that an unchanged patch reruns nothing
+# names the commit whose rtl/ the patch is written against (VARIANT=base takes
+# it unchanged), and the copy is updated by content, so that an unchanged
+# patch reruns nothing
 VARIANT ?= single_registers
 VARIANT_BASE ?=
 VARIANT_HOME = $(CURDIR)/build/variants/$(VARIANT)
@@ -110,7 +111,7 @@ variant:
 	rm -rf $(VARIANT_HOME)/new
 	mkdir -p $(VARIANT_HOME)/new $(VARIANT_HOME)/rtl
 	$(if $(VARIANT_BASE),git archive $(VARIANT_BASE) rtl | tar -x -C $(VARIANT_HOME)/new,cp -r rtl $(VARIANT_HOME)/new/)
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(VARIANT_HOME)/new < variants/$(VARIANT).patch
+	$(if $(filter base,$(VARIANT)),,patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(VARIANT_HOME)/new < variants/$(VARIANT).patch)
 	rsync -rc --delete $(VARIANT_HOME)/new/rtl/ $(VARIANT_HOME)/rtl/
 	$(MAKE) --no-print-directory register_paths WORK_HOME=$(VARIANT_HOME)/flow \
 	  RTL_FILES="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))"
