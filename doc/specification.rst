@@ -17,7 +17,7 @@ Units
      - memory
    * - ``sample_input``
      - 1
-     - registers the sample bus, slot and ``time_sync`` at the south edge, with one slot copy for each lane
+     - registers the sample bus, slot and ``time_sync`` at the south edge
      -
    * - ``shaper_lane``
      - 8
@@ -77,7 +77,7 @@ The sizing parameter ``CLUSTERS`` (clusters kept a side) is 16 in this design. T
 Internal register bus
 ---------------------
 
-``reg_bridge`` performs each register access in the core domain on one internal bus, which every unit that owns registers decodes for itself: ``cfg_write`` and ``cfg_read`` (one-cycle strobes), ``cfg_addr[11:0]`` and ``cfg_wdata[31:0]``. A unit answers a read with its data on its own ``*_rdata[31:0]`` exactly three cycles after the ``cfg_read`` strobe, and with zero otherwise; ``reg_bridge`` ORs the answers. The lanes own their ``SHAPE``, ``POLE_ZERO``, ``SCALE`` and ``THRESHOLD`` registers, the calibrator owns ``cal_ram`` and ``CAL_BANK``, and ``reg_bridge`` holds the rest. The bus is registered once on the way to each lane so that the eight lane copies can be placed by their lanes.
+``reg_bridge`` performs each register access in the core domain on one internal bus, which every unit that owns registers decodes for itself: ``cfg_write`` and ``cfg_read`` (one-cycle strobes), ``cfg_addr[11:0]`` and ``cfg_wdata[31:0]``. A unit answers a read with its data on its own ``*_rdata[31:0]`` exactly three cycles after the ``cfg_read`` strobe, and with zero otherwise; ``reg_bridge`` ORs the answers. The lanes own their ``SHAPE``, ``POLE_ZERO``, ``SCALE`` and ``THRESHOLD`` registers, the calibrator owns ``cal_ram`` and ``CAL_BANK``, and ``reg_bridge`` holds the rest.
 
 Shaper lane
 -----------
@@ -154,9 +154,9 @@ The assigner takes front clusters in sorted order, one a cycle, and gives each t
 Registers duplicated for fanout
 -------------------------------
 
-A register that drives many loads across the layout is duplicated in the RTL, and synthesis keeps equal registers. Every copy is named ``<signal>_copy_q``, indexed by copy, so that the flow and the project's duplicates report can find each group. The report lists each group with the fanout of every copy and of the single register it replaces, measured in the last placed or routed layout.
+A register that drives many loads across the layout is duplicated in the RTL only where a placed run shows that the single register would push a stage past the limit. Synthesis keeps equal registers. Every copy is named ``<signal>_copy_q``, indexed by copy, so that the flow and the project's duplicates report can find each group. The report lists each group with the fanout of every copy and of the single register it replaces, measured in the last placed or routed layout.
 
-The table below gives each group with the placed path that called for its copies, as the run records give it. Only the half select copies answer a placed path: in run 003 the worst path of the placement ran from the matrix's single half select through twelve buffer levels (2.6 ns) to the operands of every test row. The lane copies of the register bus and of the slot index were written with their units, before the first placement, so that each copy can be placed by its lane. The sum copy has loaded with ``sum_q`` since the bound units were shared after runs 003 and 006. The records give no path or slack for these three groups.
+The table below gives each group with the placed path that calls for its copies and that path's slack at the slow corner with sign-off's uncertainty. The half select copies answer run 003, in which the worst path of the placement ran from the matrix's single half select through twelve buffer levels (2.6 ns) to the operands of every test row. The sum copies answer run 025, which built release 1.0's RTL with the copies of the sum, the register bus and the slot index replaced by single registers (``make variant``) and timed it at placement and global route (``make register_paths``). A single ``sum_q`` that serves the sorter, the bound units and the match test took the stage into the front sorter to 84.4% of the period at global route, against 77.0% with the copy, and the matrix's worst stage to 96.4%, past the limit.
 
 .. list-table::
    :header-rows: 1
@@ -167,30 +167,39 @@ The table below gives each group with the placed path that called for its copies
      - placed path that called for the copies
      - run
      - slack (ns)
-   * - ``u_reg_bridge.cfg_write_copy_q``, ``cfg_read_copy_q``, ``cfg_addr_copy_q``, ``cfg_wdata_copy_q``
-     - one a lane
-     - the register bus, registered once on the way to each lane
-     - none recorded: written with the register bridge, before the first placement
-     - none
-     - not recorded
-   * - ``u_sample_input.slot_copy_q``
-     - one a lane
-     - the slot index at each lane
-     - none recorded: written with the sample input, before the first placement
-     - none
-     - not recorded
    * - ``u_builder_front.sum_copy_q``, ``u_builder_back.sum_copy_q``
      - one
      - the cluster sums at the match test, beside the sums that go to the sorter
-     - none recorded: loaded with ``sum_q`` since the bound units were shared
-     - none
-     - not recorded
+     - single ``sum_q``: ``u_builder_front.sum_q[49]`` to ``u_sorter_front.beats_q[24]``, 84.4% of the period, at global route
+     - 025
+     - 1.247
    * - ``u_builder_front.second_half_copy_q``, ``u_builder_back.second_half_copy_q``
      - one a bound unit
      - the half select of each of the eight shared bound units
      - ``u_matrix.second_half_q`` to ``u_matrix.test_half[0].rows_q[126]``, after placement
      - 003
      - -0.051
+
+Release 1.0 also registered the register bus and the slot index once for each lane. Those copies were written with their units, before the first placement, and no placed path called for them. In run 025 the single registers passed with margin, so release 1.1 removed the copies (RTL freeze, below). The flow's repair buffers each single register's net to the eight lanes, and the report lists those buffers by the step that made them.
+
+.. list-table:: Single registers in place of copies
+   :header-rows: 1
+
+   * - register
+     - serves
+     - placed path that settled it
+     - run
+     - slack (ns)
+   * - ``u_reg_bridge.cfg_write_q``, ``cfg_read_q``, ``cfg_addr_q``, ``cfg_wdata_q``
+     - the register bus at every lane and at the rest of the block
+     - ``u_reg_bridge.cfg_wdata_q[3]`` to ``lane[3].u_lane.rise_flat_q[0]``, 73.3% of the period, after placement
+     - 025
+     - 2.137
+   * - ``u_sample_input.slot_q``
+     - the slot index at every lane
+     - ``u_sample_input.slot_q[0]`` to ``lane[3].u_lane.m_ring[0][0]``, 74.8% of the period, after placement
+     - 025
+     - 2.017
 
 The fanout of a register bit is the number of pins that it drives through buffers and inverters, without scan inputs. The single register that a group replaces would drive the loads of all its copies and of the original beside them, so its fanout is their sum, bit by bit, in the same layout. The synthesized netlist holds the copies too, but the placement repair rebuilds logic behind them, so both figures come from the same layout. The report fails when a group named above is missing from the layout, when the copies of a register differ in their bits, when a copy bit drives nothing, or when a register's copies have no row, or more than one, in the table above. ``make duplicates DOC_RUN=NNN`` rewrites the table below from the routed layout of run NNN.
 

@@ -84,10 +84,6 @@ module brander_sem #(
   logic         cfg_read;
   logic [11:0]  cfg_addr;
   logic [31:0]  cfg_wdata;
-  logic [7:0]   lane_write;
-  logic [7:0]   lane_read;
-  logic [95:0]  lane_addr;
-  logic [255:0] lane_wdata;
   logic [255:0] lane_rdata;
   logic [31:0]  cal_rdata;
   logic [7:0]   warmup;
@@ -114,10 +110,6 @@ module brander_sem #(
     .cfg_read        (cfg_read),
     .cfg_addr        (cfg_addr),
     .cfg_wdata       (cfg_wdata),
-    .lane_write      (lane_write),
-    .lane_read       (lane_read),
-    .lane_addr       (lane_addr),
-    .lane_wdata      (lane_wdata),
     .lane_rdata      (lane_rdata),
     .cal_rdata       (cal_rdata),
     .warmup          (warmup),
@@ -133,7 +125,7 @@ module brander_sem #(
 
   // sample bus
   logic [111:0] lane_sample;
-  logic [31:0]  lane_slot;
+  logic [3:0]   slot;
   logic         sync_q;
 
   sample_input u_sample_input (
@@ -142,7 +134,7 @@ module brander_sem #(
     .sample_slot (sample_slot),
     .time_sync   (time_sync),
     .lane_sample (lane_sample),
-    .lane_slot   (lane_slot),
+    .slot        (slot),
     .sync_q      (sync_q)
   );
 
@@ -159,11 +151,11 @@ module brander_sem #(
       .rst_n      (core_reset_n),
       .scan_en    (scan_en),
       .sample     (lane_sample[14*i +: 14]),
-      .slot       (lane_slot[4*i +: 4]),
-      .cfg_write  (lane_write[i]),
-      .cfg_read   (lane_read[i]),
-      .cfg_addr   (lane_addr[12*i +: 12]),
-      .cfg_wdata  (lane_wdata[32*i +: 32]),
+      .slot       (slot),
+      .cfg_write  (cfg_write),
+      .cfg_read   (cfg_read),
+      .cfg_addr   (cfg_addr),
+      .cfg_wdata  (cfg_wdata),
       .sat_code   (sat_code),
       .fifo_pop   (fifo_pop[i]),
       .rdata      (lane_rdata[32*i +: 32]),

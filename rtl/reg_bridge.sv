@@ -12,10 +12,6 @@ module reg_bridge (
   output logic         cfg_read,
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_wdata,
-  output logic [7:0]   lane_write,
-  output logic [7:0]   lane_read,
-  output logic [95:0]  lane_addr,
-  output logic [255:0] lane_wdata,
   input  logic [255:0] lane_rdata,
   input  logic [31:0]  cal_rdata,
   input  logic [7:0]   warmup,
@@ -97,17 +93,11 @@ module reg_bridge (
     end
   end
 
-  // bus copies, one for each lane and one for the rest
-  // The lane copies are equal registers on purpose, so that each can be placed
-  // by its lane. Synthesis must keep them apart.
+  // register bus
   logic        cfg_write_q;
   logic        cfg_read_q;
   logic [11:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
-  logic        cfg_write_copy_q [8];
-  logic        cfg_read_copy_q [8];
-  logic [11:0] cfg_addr_copy_q [8];
-  logic [31:0] cfg_wdata_copy_q [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,23 +105,11 @@ module reg_bridge (
       cfg_read_q  <= 1'b0;
       cfg_addr_q  <= '0;
       cfg_wdata_q <= '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        cfg_write_copy_q[lane] <= 1'b0;
-        cfg_read_copy_q[lane]  <= 1'b0;
-        cfg_addr_copy_q[lane]  <= '0;
-        cfg_wdata_copy_q[lane] <= '0;
-      end
     end else begin
       cfg_write_q <= stage_q[0] && cmd_write_q;
       cfg_read_q  <= stage_q[0] && !cmd_write_q;
       cfg_addr_q  <= cmd_addr_q;
       cfg_wdata_q <= cmd_wdata_q;
-      for (int lane = 0; lane < 8; lane++) begin
-        cfg_write_copy_q[lane] <= stage_q[0] && cmd_write_q;
-        cfg_read_copy_q[lane]  <= stage_q[0] && !cmd_write_q;
-        cfg_addr_copy_q[lane]  <= cmd_addr_q;
-        cfg_wdata_copy_q[lane] <= cmd_wdata_q;
-      end
     end
   end
 
@@ -139,13 +117,6 @@ module reg_bridge (
   assign cfg_read  = cfg_read_q;
   assign cfg_addr  = cfg_addr_q;
   assign cfg_wdata = cfg_wdata_q;
-
-  for (genvar lane = 0; lane < 8; lane++) begin : lane_bus
-    assign lane_write[lane]          = cfg_write_copy_q[lane];
-    assign lane_read[lane]           = cfg_read_copy_q[lane];
-    assign lane_addr[12*lane +: 12]  = cfg_addr_copy_q[lane];
-    assign lane_wdata[32*lane +: 32] = cfg_wdata_copy_q[lane];
-  end
 
   // configuration registers
   logic        config_select;

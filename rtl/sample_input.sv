@@ -4,7 +4,7 @@ module sample_input (
   input  logic [3:0]   sample_slot,
   input  logic         time_sync,
   output logic [111:0] lane_sample,
-  output logic [31:0]  lane_slot,
+  output logic [3:0]   slot,
   output logic         sync_q
 );
 
@@ -12,26 +12,17 @@ module sample_input (
   // second edge after the core reset are taken while the units behind are
   // still held.
   logic [111:0] sample_q;
-  logic [3:0]   slot_copy_q [8];
+  logic [3:0]   slot_q;
   logic         sync_reg_q;
 
   always_ff @(posedge clk) begin
     sample_q   <= sample_data;
+    slot_q     <= sample_slot;
     sync_reg_q <= time_sync;
   end
 
-  // one slot copy for each lane
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
-      slot_copy_q[lane] <= sample_slot;
-    end
-  end
-
-  for (genvar lane = 0; lane < 8; lane++) begin : slot_copy
-    assign lane_slot[4*lane +: 4] = slot_copy_q[lane];
-  end
-
   assign lane_sample = sample_q;
+  assign slot        = slot_q;
   assign sync_q      = sync_reg_q;
 
 endmodule

@@ -12,10 +12,13 @@ import sys
 import odb
 
 SPEC_NAME = re.compile(r"``([A-Za-z_][\w.\[\]*]*_copy\w*)``")
+SINGLE_NAME = re.compile(r"``([A-Za-z_][\w.\[\]]*_q)``")
 SECTION = "Registers duplicated for fanout"
+SINGLE_CAPTION = "Single registers in place of copies"
 BEGIN_MARK = ".. begin duplicates report"
 END_MARK = ".. end duplicates report"
 DATA_COLUMNS = ("group", "placed path that called for the copies", "run", "slack (ns)")
+SINGLE_COLUMNS = ("register", "placed path that settled it", "run", "slack (ns)")
 
 
 def parse_args():
@@ -52,15 +55,17 @@ def without_report(text):
     return text
 
 
-def spec_groups(text):
-    """Rows of the first list-table under the section on duplicated registers."""
+def spec_table(text, caption, columns, pattern):
+    """Rows of a list-table under the section on duplicated registers: the first,
+    or the one with the caption given, each with the register names it holds."""
     lines = text.splitlines()
     if SECTION not in lines:
         sys.exit(f"DUPLICATES FAIL: no section '{SECTION}'")
     index = lines.index(SECTION) + 2
-    while index < len(lines) and not lines[index].startswith(".. list-table::"):
-        if re.match(r"^[-=~^]{3,}$", lines[index]):
-            sys.exit(f"DUPLICATES FAIL: no table under '{SECTION}'")
+    heading = f".. list-table:: {caption}" if caption else ".. list-table::"
+    while index < len(lines) and not lines[index].rstrip() == heading:
+        if re.match(r"^[-=]{3,}$", lines[index]) or index == len(lines) - 1:
+            sys.exit(f"DUPLICATES FAIL: no table '{heading}' under '{SECTION}'")
         index += 1
     index += 1
     while index < len(lines) and (lines[index].startswith("   :") or not lines[index].strip()):
@@ -82,19 +87,19 @@ def spec_groups(text):
         sys.exit(f"DUPLICATES FAIL: no rows in the table under '{SECTION}'")
 
     header = rows[0]
-    missing = [column for column in DATA_COLUMNS if column not in header]
+    missing = [column for column in columns if column not in header]
     if missing:
-        sys.exit(f"DUPLICATES FAIL: the table under '{SECTION}' has no column {', '.join(missing)}")
-    groups = []
+        sys.exit(f"DUPLICATES FAIL: the table '{heading}' has no column {', '.join(missing)}")
+    entries = []
     for row in rows[1:]:
         if len(row) != len(header) or not all(row):
-            sys.exit(f"DUPLICATES FAIL: the row {row[0]} under '{SECTION}' leaves a cell empty")
+            sys.exit(f"DUPLICATES FAIL: the row {row[0]} of '{heading}' leaves a cell empty")
         entry = dict(zip(header, row))
-        entry["names"] = SPEC_NAME.findall(entry["group"])
+        entry["names"] = pattern.findall(entry[columns[0]])
         if not entry["names"]:
-            sys.exit(f"DUPLICATES FAIL: the row {row[0]} under '{SECTION}' names no copy")
-        groups.append(entry)
-    return groups
+            sys.exit(f"DUPLICATES FAIL: the row {row[0]} of '{heading}' names no register")
+        entries.append(entry)
+    return entries
 
 
 def name_pattern(name):
@@ -105,9 +110,17 @@ def is_repeater(inst):
     return inst.getMaster().getName().startswith(("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_"))
 
 
-def sinks(net):
-    """Pins and ports that a net drives, through buffers and inverters, without scan inputs."""
+def repeater_kind(inst):
+    """The name stem that says which step made a buffer or inverter; synthesis names its cells by number."""
+    stem = re.sub(r"[\d_]+$", "", inst.getName().replace("\\", "").split(".")[-1])
+    return stem or "synthesis"
+
+
+def fanout(net):
+    """Pins and ports that a net drives, through buffers and inverters, without scan inputs,
+    and the buffers and inverters on the way by kind."""
     count = 0
+    kinds = {}
     pending = [net]
     while pending:
         net = pending.pop()
@@ -118,10 +131,12 @@ def sinks(net):
             inst = iterm.getInst()
             output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
             if is_repeater(inst) and output is not None and output.getNet() is not None:
+                kind = repeater_kind(inst)
+                kinds[kind] = kinds.get(kind, 0) + 1
                 pending.append(output.getNet())
             else:
                 count += 1
-    return count
+    return count, kinds
 
 
 def register_name(inst):
@@ -154,17 +169,20 @@ def main():
     except OSError as error:
         sys.exit(f"DUPLICATES FAIL: {error}")
     listed = sorted(set(SPEC_NAME.findall(spec_text)))
-    records = spec_groups(spec_text)
+    records = spec_table(spec_text, None, DATA_COLUMNS, SPEC_NAME)
+    singles = spec_table(spec_text, SINGLE_CAPTION, SINGLE_COLUMNS, SINGLE_NAME)
     block = load(args)
 
-    # every register bit with its loads
+    # every register bit with its loads and the repeaters behind it
     loads = {}
+    repeaters = {}
     for inst in block.getInsts():
         q_pin = inst.findITerm("Q")
         if q_pin is None or inst.findITerm("CLK") is None:
             continue
         net = q_pin.getNet()
-        loads[register_name(inst)] = sinks(net) if net is not None else 0
+        name = register_name(inst)
+        loads[name], repeaters[name] = fanout(net) if net is not None else (0, {})
 
     # copy vectors and the originals beside them
     groups = {}
@@ -244,6 +262,33 @@ def main():
                      ", ".join(span(list(copies[name].values())) for name in sorted(copies, key=copy_order)),
                      span(list(before.values())), called))
 
+    # registers that a placed run left single, with the repeaters that the
+    # flow put behind them in place of the copies
+    single_rows = []
+    for entry in singles:
+        for name in entry["names"]:
+            pattern = name_pattern(name)
+            vectors = {}
+            for register in loads:
+                vector, bit = split_bit(register)
+                if pattern.search(vector) and not is_copy(vector):
+                    vectors.setdefault(vector, []).append(register)
+            if not vectors:
+                failures.append(f"{name}, a single register in '{SINGLE_CAPTION}', is not in the layout")
+            for vector, bits in sorted(vectors.items()):
+                if vector[:-2] in groups:
+                    failures.append(f"{vector}, a single register in '{SINGLE_CAPTION}', has copies")
+                kinds = {}
+                for register in bits:
+                    for kind, number in repeaters[register].items():
+                        kinds[kind] = kinds.get(kind, 0) + number
+                if any(loads[register] == 0 for register in bits):
+                    failures.append(f"a bit of {vector} drives nothing")
+                made = ", ".join(f"{kind} {kinds[kind]}" for kind in sorted(kinds)) or "none"
+                print(f"{vector:<44} {'single':<8} {len(bits):5d} {span([loads[register] for register in bits]):>14}  repeaters: {made}")
+                single_rows.append((f"``{vector}``", len(bits), span([loads[register] for register in bits]), made,
+                                    f"{entry['placed path that settled it']}, run {entry['run']}, {entry['slack (ns)']} ns"))
+
     stage = "routed" if any(net.getWire() is not None for net in block.getNets()) else "placed"
     where = f"run {args.run}'s {stage} layout" if args.run else f"the {stage} layout {args.def_file}"
     header = ("register", "copies", "bits a copy", "loads per bit, original", "loads per bit, each copy in turn",
@@ -252,6 +297,11 @@ def main():
             f"from {where}.\n\n"
             ".. list-table:: Registers duplicated for fanout\n   :header-rows: 1\n\n")
     for cells in [header] + rows:
+        text += "   * - " + "\n     - ".join(str(cell) for cell in cells) + "\n"
+    single_header = ("register", "bits", "loads per bit", "buffers and inverters behind it, by the step that made them",
+                     "placed path that settled it")
+    text += f"\n.. list-table:: {SINGLE_CAPTION}, as built\n   :header-rows: 1\n\n"
+    for cells in [single_header] + single_rows:
         text += "   * - " + "\n     - ".join(str(cell) for cell in cells) + "\n"
     if args.rst:
         with open(args.rst, "w") as table:
@@ -276,7 +326,8 @@ def main():
         tail = rest.split(END_MARK, 1)[1]
         with open(args.doc, "w") as out:
             out.write(head + BEGIN_MARK + "\n\n" + text + "\n" + END_MARK + tail)
-    print(f"DUPLICATES PASS: {copies_found} copies of {len(groups)} registers, every one driving loads")
+    print(f"DUPLICATES PASS: {copies_found} copies of {len(groups)} registers, every one driving loads, "
+          f"and {len(single_rows)} single registers in place of copies")
 
 
 main()

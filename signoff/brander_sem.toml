@@ -112,14 +112,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after placement"
 
-# the duplicated registers of each group are equal from reset on; without
-# these entries the register-by-register comparison failed 1,081 lane and
-# builder registers and 15 history RAM address pins behind the copies, where
-# the equivalence check proves the same netlist equal to the RTL, and with
-# them it passes (run 021)
+# the half select copies are equal from reset on, one a bound unit; in release
+# 1.0, with the register bus and slot index copied as well, the
+# register-by-register comparison failed 1,081 lane and builder registers and
+# 15 history RAM address pins behind the copies without these entries, where
+# the equivalence check proves the same netlist equal to the RTL
 [[retimed]]
-registers = ["u_reg_bridge.cfg_*_copy_q*", "u_sample_input.slot_copy_q*", "u_builder_*.second_half_copy_q*"]
-reason = "the register bus, slot index and half select are duplicated for fanout as equal registers, one copy a lane or bound unit, which the register-by-register check cannot tell apart"
+registers = ["u_builder_*.second_half_copy_q*"]
+reason = "the half select is duplicated for fanout as equal registers, one copy a bound unit, which the register-by-register check cannot tell apart"
 
 # register port: the request and the acknowledge each pass a two-flop
 # synchroniser in the domain that reads them
