@@ -99,7 +99,8 @@ $(REPORTS)/5_1_grt_registers.txt: $(RESULTS)/5_1_grt.odb flow/register_paths.tcl
 	cat $@ $(REPORTS)/5_1_grt_stage.txt
 
 # a variant of the RTL: a patch from variants/ on a copy of rtl/ in the build
-# folder, taken through global route with the flow's settings; VARIANT_BASE
+# folder, taken through global route with the flow's settings in a folder of
+# its own (FLOORPLAN_DIR too, which this make exports); VARIANT_BASE
 # names the commit whose rtl/ the patch is written against (VARIANT=base takes
 # it unchanged), and the copy is updated by content, so that an unchanged
 # patch reruns nothing
@@ -114,7 +115,7 @@ variant:
 	$(if $(filter base,$(VARIANT)),,patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(VARIANT_HOME)/new < variants/$(VARIANT).patch)
 	rsync -rc --delete $(VARIANT_HOME)/new/rtl/ $(VARIANT_HOME)/rtl/
 	$(MAKE) --no-print-directory register_paths WORK_HOME=$(VARIANT_HOME)/flow \
-	  RTL_FILES="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))"
+	  FLOORPLAN_DIR=$(VARIANT_HOME)/flow/floorplan RTL_FILES="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))"
 
 # detailed route, then the repair of what routing left and the fill cells
 route: $(REPORTS)/5_route_summary.txt
