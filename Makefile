@@ -123,12 +123,20 @@ route: $(REPORTS)/5_route_summary.txt
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_sizes.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(REPORTS)/5_route_summary.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_route_timing STAGE=5_route PARASITICS=extraction
 	cat $@
+
+# the cells that the repair after routing takes up in size, written from a
+# sign-off run's setup reports: ECO_FROM names its output folder, ECO_RUN the run
+.PHONY: eco_sizes
+eco_sizes:
+	@test -n "$(ECO_RUN)" -a -d "$(ECO_FROM)/timing" || (echo "name a sign-off run: make eco_sizes ECO_FROM=build/signoff/full ECO_RUN=NNN"; false)
+	python3 scripts/eco_sizes.py $(wildcard $(ECO_FROM)/timing/*/*/setup.rpt) --liberty $(CELL_SLOW_LIB) \
+	  --dont-use $(FLOW_DONT_USE) --run $(ECO_RUN) --out flow/eco_sizes.tcl
 
 # final database, DEF, netlist and GDS
 final: $(RESULTS)/6_final.def

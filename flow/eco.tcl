@@ -19,11 +19,16 @@ puts $report "routed: setup $setup ns, hold $hold ns"
 # what the router's timer still reads short of sign-off's on long wires;
 # the flow clears the hold margin in this stage, so the clock tree's 0.1 ns
 # is given again.
-if {$setup < 0.2 || $hold < 0.1} {
+# Sign-off's timer reads some stages that drive long wires slower than the
+# router's, past that margin; flow/eco_sizes.tcl takes the slow stages of
+# sign-off's last misses up in size, and it fails if a cell is not the one
+# that it names.
+if {$setup < 0.2 || $hold < 0.1 || [file size $::env(FLOW_DIR)/eco_sizes.tcl] > 0} {
   global_route -start_incremental
   repair_design_helper
   repair_timing -setup_margin 0.2 -hold_margin 0.1 -repair_tns 100 \
     {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+  source $::env(FLOW_DIR)/eco_sizes.tcl
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
