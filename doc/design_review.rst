@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open. The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR6
      - The lanes' flip-flops alone take 0.71 mm2; a 520 um lane band would be 73% full before tree and repair.
      - serious
-     - Lane band about 680 um and back end about 715 um, set again from the measured placement.
+     - Lane band about 680 um and back end about 715 um, set again from the measured placement. The band was fixed at 752.22 um, release 1.0's height, for release 1.1.
      - floorplan run in ``runs/`` (band density, congestion map)
    * - DR7
      - A history RAM read at the slow corner takes 7.29 ns with derate and setup, 91% of the period, and the plan had exempted SRAM stages from the 85% rule.
@@ -92,3 +92,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The core reset only stops ``reg_ack`` from rising. An acknowledge already high stays, with its data, until ``reg_req`` falls, and the core request is dropped when ``reg_ack`` rises, so the old access is not served again.
      - ``resets`` (reg_req held after reg_ack across a core reset, next access with its own data)
+   * - R5
+     - Release 1.0 copied the register bus and the slot index once for each lane and the cluster sums once for each side, 1,168 flip-flops in the synthesized netlist, written before the first placement, and no placed path called for them, while the requirements ask that duplication follow placed timing.
+     - moderate
+     - Each group was replaced by its single register and timed after placement and at global route. The bus and slot copies were removed in release 1.1, since their single registers used at most 78.9% and 67.9% of the period. The sum copies stay, since a single sum register took the front sorter's stage to 83.2% at global route, too close to the limit.
+     - run 025 (placement and global route of each version), run 027 (release 1.1 sign-off and the duplicates report)

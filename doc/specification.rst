@@ -156,7 +156,7 @@ Registers duplicated for fanout
 
 A register that drives many loads across the layout is duplicated in the RTL only where a placed run shows that the single register would push a stage past the limit. Synthesis keeps equal registers. Every copy is named ``<signal>_copy_q``, indexed by copy, so that the flow and the project's duplicates report can find each group. The report lists each group with the fanout of every copy and of the single register it replaces, measured in the last placed or routed layout.
 
-The table below gives each group with the placed path that calls for its copies and that path's slack at the slow corner with sign-off's uncertainty. The half select copies answer run 003, in which the worst path of the placement ran from the matrix's single half select through twelve buffer levels (2.6 ns) to the operands of every test row. The sum copies answer run 025, which built release 1.0's RTL with the copies of the sum, the register bus and the slot index replaced by single registers (``make variant``) and timed it at placement and global route (``make register_paths``). A single ``sum_q`` that serves the sorter, the bound units and the match test took the stage into the front sorter to 84.4% of the period at global route, against 77.0% with the copy, and the matrix's worst stage to 96.4%, past the limit.
+The table below gives each group with the placed path that calls for its copies and the slack that its run gave. Run 025 timed its paths at the slow corner with sign-off's uncertainty. The half select copies answer run 003, in which the worst path of the placement ran from the matrix's single half select through twelve buffer levels (2.6 ns) to the operands of every test row. The sum copies answer run 025, which built release 1.0's RTL with the copies of the sum, the register bus and the slot index replaced by single registers (``make variant``) and timed it at placement and global route (``make register_paths``). A single ``sum_q`` that serves the sorter, the bound units and the match test took the stage into the front sorter to 83.2% of the period at global route, against 77.0% with the copy. The sorters' worst stage has risen by up to 6.2 points from global route to the routed layout (run 024), so the single register would not keep the limit with margin.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +170,9 @@ The table below gives each group with the placed path that calls for its copies 
    * - ``u_builder_front.sum_copy_q``, ``u_builder_back.sum_copy_q``
      - one
      - the cluster sums at the match test, beside the sums that go to the sorter
-     - single ``sum_q``: ``u_builder_front.sum_q[49]`` to ``u_sorter_front.beats_q[24]``, 84.4% of the period, at global route
+     - single ``sum_q``: ``u_builder_front.sum_q[124]`` to ``u_sorter_front.beats_q[71]``, 83.2% of the period, at global route
      - 025
-     - 1.247
+     - 1.342
    * - ``u_builder_front.second_half_copy_q``, ``u_builder_back.second_half_copy_q``
      - one a bound unit
      - the half select of each of the eight shared bound units
@@ -192,20 +192,20 @@ Release 1.0 also registered the register bus and the slot index once for each la
      - slack (ns)
    * - ``u_reg_bridge.cfg_write_q``, ``cfg_read_q``, ``cfg_addr_q``, ``cfg_wdata_q``
      - the register bus at every lane and at the rest of the block
-     - ``u_reg_bridge.cfg_wdata_q[3]`` to ``lane[3].u_lane.rise_flat_q[0]``, 73.3% of the period, after placement
+     - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement
      - 025
-     - 2.137
+     - 1.687
    * - ``u_sample_input.slot_q``
      - the slot index at every lane
-     - ``u_sample_input.slot_q[0]`` to ``lane[3].u_lane.m_ring[0][0]``, 74.8% of the period, after placement
+     - ``u_sample_input.slot_q[3]`` to ``lane[6].u_lane.m_ring[0][0]``, 67.9% of the period, after placement
      - 025
-     - 2.017
+     - 2.568
 
 The fanout of a register bit is the number of pins that it drives through buffers and inverters, without scan inputs. The single register that a group replaces would drive the loads of all its copies and of the original beside them, so its fanout is their sum, bit by bit, in the same layout. The synthesized netlist holds the copies too, but the placement repair rebuilds logic behind them, so both figures come from the same layout. The report fails when a group named above is missing from the layout, when the copies of a register differ in their bits, when a copy bit drives nothing, or when a register's copies have no row, or more than one, in the table above. ``make duplicates DOC_RUN=NNN`` rewrites the table below from the routed layout of run NNN.
 
 .. begin duplicates report
 
-Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 024's routed layout.
+Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 027's routed layout.
 
 .. list-table:: Registers duplicated for fanout
    :header-rows: 1
@@ -230,7 +230,7 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
      - 17 to 32
      - 8 to 16
      - 25 to 48
-     - none recorded: loaded with ``sum_q`` since the bound units were shared
+     - single ``sum_q``: ``u_builder_front.sum_q[124]`` to ``u_sorter_front.beats_q[71]``, 83.2% of the period, at global route, run 025, 1.342 ns
    * - ``u_builder_front.second_half_q``
      - 8
      - 1
@@ -241,45 +241,44 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
    * - ``u_builder_front.sum_q``
      - 1
      - 400
-     - 17 to 32
+     - 17 to 33
      - 8 to 16
-     - 25 to 48
-     - none recorded: loaded with ``sum_q`` since the bound units were shared
-   * - ``u_reg_bridge.cfg_addr_q``
-     - 8
-     - 12
-     - 3 to 9
-     - 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5, 1 to 5
-     - 11 to 47
-     - none recorded: written with the register bridge, before the first placement
-   * - ``u_reg_bridge.cfg_read_q``
-     - 8
-     - 1
-     - 2
-     - 1, 1, 1, 1, 1, 1, 1, 1
-     - 10
-     - none recorded: written with the register bridge, before the first placement
-   * - ``u_reg_bridge.cfg_wdata_q``
-     - 8
-     - 28
-     - 1 to 6
-     - 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10, 1 to 10
-     - 1 to 85
-     - none recorded: written with the register bridge, before the first placement
+     - 25 to 49
+     - single ``sum_q``: ``u_builder_front.sum_q[124]`` to ``u_sorter_front.beats_q[71]``, 83.2% of the period, at global route, run 025, 1.342 ns
+
+.. list-table:: Single registers in place of copies, as built
+   :header-rows: 1
+
+   * - register
+     - bits
+     - loads per bit
+     - buffers and inverters behind it, by the step that made them
+     - placed path that settled it
    * - ``u_reg_bridge.cfg_write_q``
-     - 8
      - 1
+     - 21
+     - fanout 2, rebuffer 3, synthesis 1
+     - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
+   * - ``u_reg_bridge.cfg_read_q``
+     - 1
+     - 7
+     - synthesis 1
+     - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
+   * - ``u_reg_bridge.cfg_addr_q``
      - 12
-     - 1, 1, 1, 1, 1, 1, 1, 1
-     - 20
-     - none recorded: written with the register bridge, before the first placement
-   * - ``u_sample_input.slot_copy_q``
-     - 8
+     - 2 to 31
+     - load_slew 18, max_cap 1, max_length 2, rebuffer 12, remap 2, synthesis 4
+     - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
+   * - ``u_reg_bridge.cfg_wdata_q``
+     - 32
+     - 1 to 36
+     - hold 1, load_slew 74, max_cap 1, max_length 37, rebuffer 20, synthesis 22
+     - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
+   * - ``u_sample_input.slot_q``
      - 4
-     - none
-     - 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6, 3 to 6
-     - 24 to 48
-     - none recorded: written with the sample input, before the first placement
+     - 10 to 19
+     - load_slew 7, max_length 6, rebuffer 4, remap 2, synthesis 2
+     - ``u_sample_input.slot_q[3]`` to ``lane[6].u_lane.m_ring[0][0]``, 67.9% of the period, after placement, run 025, 2.568 ns
 
 .. end duplicates report
 
@@ -326,4 +325,14 @@ The captured address, data and direction have no reset and load only in idle, so
 RTL freeze
 ----------
 
-The RTL is frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze).
+The RTL was frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit, and release 1.0 was built from it. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze), and the lane band with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ebc95ad (release 1.1)
+     - The register bus and the slot index lose their copies, one a lane, and every lane takes the single registers. ``sample_input`` and ``reg_bridge`` lose their lane outputs. 364 flip-flops fewer at synthesis.
+     - The requirement that duplicated registers follow placed timing was open in release 1.0. Run 025 found that the single bus and slot registers pass the stage limit with margin after placement and global route, and that the single cluster sum does not, so the sum copies stay (Registers duplicated for fanout).

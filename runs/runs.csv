@@ -26,3 +26,6 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 022,2026-12-21,78d8a02,sign-off,172464,3292284,0.149,0.000,0.077,1961,0,outline fixed at the freeze (3433.44 x 2147.04 um core) with the compare fences at 48%; utilization 65.8%; SIGNOFF PASS; worst stage 82.7%; sign-off WNS and hold
 023,2026-12-21,317bce4,GDS,172464,3292284,,,,1961,0,clean rebuild of 317bce4 (make signoff): final DEF byte for byte run 022's; project checks passed; the sign-off was stopped by the machine's memory with the extra-rule DRC beside it and then stopped by hand once later commits changed the checks; the hand-off views were read back from its database
 024,2026-12-21,1debec4,sign-off,172464,3292284,0.149,0.000,0.077,1961,0,release run: make signoff from a clean clone; final DEF byte for byte run 022's; SIGNOFF PASS with the die_area_um2 goal met; project checks and views read-back passed; sign-off WNS and hold
+025,2026-12-22,39e3d12 on 1debec4's RTL,global route,,,,,,,,release 1.0's RTL through global route as released and with the register bus / slot index / cluster sum copies replaced by single registers (make variant); bus and slot stages at most 78.9% and 67.9% after placement; single sum 83.2% into the front sorter at global route; two more versions with fewer bus and slot copies (one stopped in the floorplan script); earlier builds of these versions void (shared floorplan folder)
+026,2026-12-21,ebc95ad,sign-off,173920,3287930,-0.055,-0.055,0.068,3812,0,release 1.1 RTL without bus and slot copies (133208 cells at synthesis): make signoff from a clean clone; SIGNOFF FAIL on one setup path (capture_match_shift_q[4] to u_builder_front.low_q[177]); every other check and the project checks passed; stage 82.9%; sign-off WNS and hold
+027,2026-12-22,d0e2081,sign-off,173920,3287998,0.120,0.000,0.068,3812,0,release 1.1 run: make signoff from a clean clone with the ECO step after routing (13 cells sized up from run 026's sign-off); SIGNOFF PASS with the die_area_um2 goal met; project checks passed; stage 82.9%; sign-off WNS and hold
