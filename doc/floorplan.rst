@@ -1,14 +1,14 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 022 in ``runs/``, except where another run is named. The release run 024 rebuilt the same layout byte for byte, so its figures are the same. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze and the lane band's height fixed at release 1.0's, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 027 in ``runs/``, the release run of release 1.1, except where another run is named. Release 1.0's layout was that of run 022, which its release run 024 rebuilt byte for byte. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
-The README's picture shows run 024's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
+The README's picture shows run 027's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
 
 .. image:: layout_routed.png
    :width: 640
 
-Routing of run 024 by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 59.9% of the Metal4 tracks and 15.8% of the Metal2 tracks. Over the whole die the wires take 16.7% of the Metal2 tracks, 24.7% of Metal3, 19.9% of Metal4 and 20.3% of Metal5.
+Routing of run 027 by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 42.7% of the Metal4 tracks and 25.4% of the Metal2 tracks. Over the whole die the wires take 17.0% of the Metal2 tracks, 24.2% of Metal3, 19.6% of Metal4 and 21.0% of Metal5.
 
 Outline
 -------
@@ -27,17 +27,17 @@ The scan swap is measured: every flip-flop of the netlist is priced at the area 
    :header-rows: 1
 
    * - quantity
-     - value
+     - run 027
    * - synthesized standard cells
-     - 133,885 cells, 2,534,142 um²
+     - 133,208 cells, 2,512,120 um²
    * - flip-flops
-     - 31,325
+     - 30,961
    * - scan swap
-     - 454,689 um²
+     - 449,405 um²
    * - tree and repair, 17.5%
-     - 523,045 um²
+     - 518,267 um²
    * - expected placed cells
-     - 3,511,876 um²
+     - 3,479,792 um²
    * - SRAMs
      - 1,554,894 um²
    * - core, fixed at the freeze
@@ -45,9 +45,9 @@ The scan swap is measured: every flip-flop of the netlist is priced at the area 
    * - die
      - 3,453.60 x 2,169.72 um
    * - expected utilization
-     - 68.7%
+     - 68.3%
 
-The fixed core is smaller than the rule gives, so the 17.5% allowance, which still sizes the fences below, would fill it to 68.7%. The core width is snapped to the 0.48 um site and the height to the 3.78 um row. The core lies 10.08 um inside the die on the west and east and 11.34 um on the south and north, which keeps the core's corner on the site and row grid. No supply ring is drawn, so the margin only keeps pins clear of the rows.
+The fixed core is smaller than the rule gives, so the 17.5% allowance, which still sizes the fences below, would fill it to 68.3%. The core width is snapped to the 0.48 um site and the height to the 3.78 um row. The core lies 10.08 um inside the die on the west and east and 11.34 um on the south and north, which keeps the core's corner on the site and row grid. No supply ring is drawn, so the margin only keeps pins clear of the rows.
 
 Outline at the RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,55 +75,55 @@ Until the RTL was frozen, the outline followed each synthesis. At the freeze it 
 
 The outline fixed at the freeze is the second, ``CORE_SIZE`` = 3433.44 2147.04, a die of 7,493,345 um², since the cells after routing are the ones that must fit. The rows of four history RAMs fit it (they need 2,882.28 um with the corridor). With the sorters and the matrix fenced at 45% density, the front sorter's fence was wider than its side of the back end at every 1.6:1 core narrower than 3,480 um, so for this outline the compare fences are sized to 48%.
 
-Run 022 is the first layout in the fixed outline. After routing its cells fill 65.8% of the core by the project's floorplan check, and the worst stage of the lanes, sorters and matrix uses 82.7% of the period (into the back sorter). The global route left 1,961 tracks above the reserved share, against 2,552 in run 021, and the repair after routing brought setup from -0.271 to +0.086 ns in the flow's terms.
+Run 022 was the first layout in the fixed outline, and run 027 is release 1.1's. After routing, run 027's cells fill 65.7% of the core by the project's floorplan check, and the worst stage of the lanes, sorters and matrix uses 82.9% of the period (into the matrix). Its global route left 3,812 tracks above the reserved share, against 1,961 in run 022 and 2,552 in run 021, and the repair after routing brought setup from -0.639 to +0.121 ns in the flow's terms.
 
 Cells against the plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The plan estimated about 94,000 cells at synthesis and about 16,000 more from the clock tree, the scan-enable and reset trees, repair and hold cells, which is the requirements' estimate of about 110,000 cells as placed. Run 024 has 133,885 standard cells at synthesis and 172,464 after routing, 57% above that estimate. The design was neither padded nor cut to approach it, and at 8 clusters a side synthesis saved only 4.1% (run 007). The outline never rested on the estimate. Until the freeze it followed the measured area by the rule above, and at the freeze it was fixed from the measured area after routing.
+The plan estimated about 94,000 cells at synthesis and about 16,000 more from the clock tree, the scan-enable and reset trees, repair and hold cells, which is the requirements' estimate of about 110,000 cells as placed. Run 027 has 133,208 standard cells at synthesis and 173,920 after routing, 58% above that estimate. The design was neither padded nor cut to approach it, and at 8 clusters a side synthesis saved only 4.1% (run 007). The outline never rested on the estimate. Until the freeze it followed the measured area by the rule above, and at the freeze it was fixed from the measured area after routing.
 
 Both counts are of standard cells. The synthesized count is every cell instance of the synthesized netlist except the 11 SRAMs, as the floorplan script and sign-off's ``synth_cells`` count it. The routed count is every instance of the final layout except the fill cells and the SRAMs, as the flow's final report (``finish__design__instance__count__stdcell``) and sign-off's ``placed_cells`` count it, so it includes the tie cells and antenna diodes. The kit's cell library has no tap cell, so the layout has none. The tables below take both counts apart unit by unit and reconcile them.
 
 .. begin unit_sizes
 
-Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesized netlist and the final DEF of run 024. Areas are the cells' LEF outlines.
+Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesized netlist and the final DEF of run 027. Areas are the cells' LEF outlines.
 
 .. list-table:: Cells against the plan's estimate
    :header-rows: 1
 
    * - part
      - plan (cells)
-     - run 024 (cells)
+     - run 027 (cells)
    * - eight lanes
      - 46,000
-     - 49,526
+     - 48,936
    * - arbiter, calibrator, collector
      - 7,000
-     - 6,908
+     - 6,894
    * - cluster builders
      - 5,000
-     - 24,326
+     - 24,399
    * - sorters
      - 10,000
-     - 16,882
+     - 16,844
    * - matrix
      - 20,000
-     - 20,361
+     - 20,505
    * - assigner, buffer, counter, register port
      - 6,000
-     - 14,087
+     - 13,698
    * - sample input, reset synchronizers, between units
      -
-     - 1,795
+     - 1,932
    * - synthesized
      - about 94,000
-     - 133,885
+     - 133,208
    * - added after synthesis, less the cells that the flow removed
      - about 16,000
-     - 38,579
+     - 40,712
    * - placed
      - about 110,000
-     - 172,464 after routing
+     - 173,920 after routing
 
 .. list-table:: Cells, flip-flops and area by unit
    :header-rows: 1
@@ -136,103 +136,103 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - flip-flops
      - area (um²)
    * - lanes, all eight
-     - 49,526
+     - 48,936
      - 18,344
-     - 1,187,523
-     - 46,948
+     - 1,182,187
+     - 46,345
      - 18,344
-     - 1,432,451
+     - 1,426,955
    * - sample input
-     - 145
-     - 145
-     - 7,103
-     - 145
-     - 145
-     - 9,208
+     - 117
+     - 117
+     - 5,732
+     - 117
+     - 117
+     - 7,434
    * - hit arbiter
+     - 10
+     - 3
+     - 207
      - 9
      - 3
-     - 201
-     - 9
-     - 3
-     - 245
+     - 240
    * - calibrator
-     - 1,901
+     - 1,866
      - 293
-     - 29,983
-     - 1,735
+     - 29,836
+     - 1,726
      - 293
-     - 32,750
+     - 32,864
    * - time counter
-     - 183
+     - 188
      - 48
-     - 3,616
-     - 181
+     - 3,710
+     - 186
      - 48
-     - 4,293
+     - 4,378
    * - window collector
-     - 4,998
+     - 5,018
      - 2,830
-     - 159,299
-     - 4,582
+     - 159,413
+     - 4,591
      - 2,830
-     - 197,327
+     - 197,252
    * - front cluster builder
-     - 12,160
+     - 12,218
      - 1,922
-     - 193,110
-     - 11,515
+     - 193,408
+     - 11,497
      - 1,922
-     - 215,689
+     - 215,219
    * - back cluster builder
-     - 12,166
+     - 12,181
      - 1,922
-     - 193,194
-     - 11,475
+     - 193,223
+     - 11,518
      - 1,922
-     - 215,436
+     - 215,398
    * - front sorter
-     - 8,407
+     - 8,353
      - 508
-     - 104,437
-     - 7,020
+     - 103,798
+     - 7,080
      - 508
-     - 99,964
+     - 100,414
    * - back sorter
-     - 8,475
+     - 8,491
      - 507
-     - 105,074
-     - 7,075
+     - 105,170
+     - 7,073
      - 507
-     - 100,244
+     - 100,229
    * - match matrix
-     - 20,361
+     - 20,505
      - 770
-     - 248,045
-     - 9,903
+     - 248,841
+     - 10,670
      - 770
-     - 143,597
+     - 152,560
    * - pair assigner
-     - 8,229
+     - 8,202
      - 2,359
-     - 169,385
-     - 7,608
+     - 169,256
+     - 7,603
      - 2,359
-     - 198,359
+     - 198,330
    * - event buffer
-     - 3,640
+     - 3,630
      - 936
-     - 69,597
-     - 3,232
+     - 69,780
+     - 3,239
      - 936
-     - 79,705
+     - 79,883
    * - register port and bridge
-     - 2,035
-     - 732
-     - 47,991
-     - 1,896
-     - 732
-     - 57,319
+     - 1,678
+     - 396
+     - 31,480
+     - 1,542
+     - 396
+     - 36,070
    * - reset synchronizers
      - 6
      - 6
@@ -241,82 +241,82 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - 6
      - 383
    * - between units (synthesis cells outside every unit)
-     - 1,644
+     - 1,809
      - 0
-     - 15,290
-     - 397
+     - 15,785
+     - 540
      - 0
-     - 2,858
+     - 3,948
    * - added: clock tree
      - 0
      - 0
      - 0
-     - 5,377
+     - 5,464
      - 0
-     - 91,941
+     - 93,814
    * - added: scan-enable tree
      - 0
      - 0
      - 0
-     - 6,164
+     - 6,613
      - 0
-     - 44,050
+     - 50,477
    * - added: reset trees
      - 0
      - 0
      - 0
-     - 1,498
+     - 1,455
      - 0
-     - 12,487
+     - 12,057
    * - added: port buffers
      - 0
      - 0
      - 0
      - 303
      - 0
-     - 2,208
+     - 2,286
    * - added: fanout, slew, capacitance and wire-length repair
      - 0
      - 0
      - 0
-     - 13,734
+     - 14,001
      - 0
-     - 102,510
+     - 105,110
    * - added: timing repair, buffers and inverters
      - 0
      - 0
      - 0
-     - 10,287
+     - 11,360
      - 0
-     - 64,930
+     - 71,672
    * - added: timing repair, rebuilt logic
      - 0
      - 0
      - 0
-     - 10,824
+     - 10,228
      - 0
-     - 103,143
+     - 99,420
    * - added: hold buffers
      - 0
      - 0
      - 0
-     - 4,483
+     - 4,705
      - 0
-     - 37,163
+     - 37,703
    * - added: tie cells
      - 0
      - 0
      - 0
-     - 6,063
+     - 6,049
      - 0
-     - 44,003
+     - 43,901
    * - added: antenna diodes
      - 0
      - 0
      - 0
-     - 4
      - 0
-     - 22
+     - 0
+     - 0
    * - added: unassigned
      - 0
      - 0
@@ -325,19 +325,19 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - 0
      - 0
    * - standard cells
-     - 133,885
-     - 31,325
-     - 2,534,142
-     - 172,464
-     - 31,325
-     - 3,292,283
+     - 133,208
+     - 30,961
+     - 2,512,120
+     - 173,920
+     - 30,961
+     - 3,287,998
    * - not counted: fill cells
      - 0
      - 0
      - 0
-     - 220,075
+     - 219,186
      - 0
-     - 2,132,736
+     - 2,137,022
    * - not counted: tap cells
      - 0
      - 0
@@ -364,61 +364,61 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - flip-flops
      - area (um²)
    * - lane 0
-     - 6,189
+     - 6,120
      - 2,293
-     - 148,344
-     - 5,860
+     - 147,719
+     - 5,810
      - 2,293
-     - 178,940
+     - 178,421
    * - lane 1
-     - 6,186
+     - 6,122
      - 2,293
-     - 148,496
-     - 5,865
+     - 147,926
+     - 5,778
      - 2,293
-     - 179,108
+     - 178,232
    * - lane 2
-     - 6,176
+     - 6,115
      - 2,293
-     - 148,251
-     - 5,860
+     - 147,774
+     - 5,775
      - 2,293
-     - 178,951
+     - 178,236
    * - lane 3
-     - 6,188
+     - 6,108
      - 2,293
-     - 148,429
-     - 5,878
+     - 147,781
+     - 5,781
      - 2,293
-     - 179,168
+     - 178,308
    * - lane 4
-     - 6,211
+     - 6,145
      - 2,293
-     - 148,636
-     - 5,890
+     - 147,982
+     - 5,829
      - 2,293
-     - 179,210
+     - 178,577
    * - lane 5
-     - 6,180
+     - 6,096
      - 2,293
-     - 148,293
-     - 5,860
+     - 147,609
+     - 5,776
      - 2,293
-     - 179,000
+     - 178,310
    * - lane 6
-     - 6,203
+     - 6,116
      - 2,293
-     - 148,525
-     - 5,865
+     - 147,765
+     - 5,799
      - 2,293
-     - 178,969
+     - 178,432
    * - lane 7
-     - 6,193
+     - 6,114
      - 2,293
-     - 148,550
-     - 5,870
+     - 147,630
+     - 5,797
      - 2,293
-     - 179,105
+     - 178,439
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -427,45 +427,45 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - synthesis
      - after routing
    * - standard cells of the synthesized netlist
-     - 133,885
+     - 133,208
      -
    * - removed by the flow: buffers and inverters
      -
-     - -14,247
+     - -14,137
    * - removed by the flow: other cells, mostly logic that the timing repair rebuilt
      -
-     - -5,911
+     - -5,329
    * - kept under their synthesized names
      -
-     - 113,727
+     - 113,742
    * - added by the flow
      -
-     - 58,737
+     - 60,178
    * - standard cells
-     - 133,885
-     - 172,464
+     - 133,208
+     - 173,920
    * - fill and tap cells
      - 0
-     - 220,075
+     - 219,186
    * - SRAM macros
      - 11
      - 11
    * - all instances
-     - 133,896
-     - 392,550
+     - 133,219
+     - 393,117
 
 .. end unit_sizes
 
-A unit's cells after routing are those that keep its synthesized names. Every flip-flop is then a scan flip-flop and many cells are resized, so the areas grow. The flow takes out the buffers and inverters that synthesis placed and buffers the nets itself, and its timing repair rebuilds logic cones, so most units keep fewer cells under their own names than they had at synthesis. The cells that the flow adds stand on rows of their own, sorted by the names that the flow gives them, their cell type and the pins they drive. The scan-enable tree is every added buffer between the ``scan_en`` port and the scan-enable pins of the flip-flops and clock gates. The reset trees are the added buffers between each reset source (a reset port, or the gate after a reset synchronizer) and the reset pins, while the tie cells that hold the reset pins of registers without a reset count as tie cells. The clock tree holds the register trees of both clocks, the SRAM clock tree and the buffers that hold back the register tree. The cells between units are those that synthesis placed outside every unit's module, mostly buffers on the nets from the builders to the sorters and the assigner. Most of the cells added after synthesis are repair cells for fanout, slew, capacitance, wire length and timing, rather than the trees that the plan sized.
+A unit's cells after routing are those that keep its synthesized names. Every flip-flop is then a scan flip-flop and many cells are resized, so the areas grow. The flow takes out the buffers and inverters that synthesis placed and buffers the nets itself, and its timing repair rebuilds logic cones, so most units keep fewer cells under their own names than they had at synthesis. The cells that the flow adds stand on rows of their own, sorted by the names that the flow gives them, their cell type and the pins they drive. The scan-enable tree is every added buffer between the ``scan_en`` port and the scan-enable pins of the flip-flops and clock gates. The reset trees are the added buffers between each reset source (a reset port, or the gate after a reset synchronizer) and the reset pins, while the tie cells that hold the reset pins of registers without a reset count as tie cells. The clock tree holds the register trees of both clocks, the SRAM clock tree and the buffers that hold back the register tree. The cells between units are those that synthesis placed outside every unit's module, mostly buffers and inverters, half of them on the nets from the builders to the sorters and the assigner. Most of the cells added after synthesis are repair cells for fanout, slew, capacitance, wire length and timing, rather than the trees that the plan sized.
 
 What sets the size of each large unit:
 
-- Lanes. A lane carries the state of its 16 channels round the 16-stage loop, one channel a stage, so every bit of channel state is held once in each stage. The accumulators p and s, 32 bits each in 16-bit halves, take 4 x 16 x 16 = 1,024 flip-flops, the restart counts 16 x 7 = 112 and the trigger state of the eight strips 8 x 10 = 80. The 16 thresholds of 18 bits add 288, the seven stages that bring every hit to the FIFO exactly 20 cycles after its sample 7 x 22 = 154, and the FIFO 4 x 22 = 88. The other 547 of the lane's 2,293 flip-flops are the pipeline registers of the differences, the pole-zero product and the shift, the history RAM's capture register and the register read path. Flip-flops are three quarters of the lanes' area at synthesis and four fifths after the scan swap (run 022), so the lanes' size follows the loop depth and the state widths rather than their arithmetic.
+- Lanes. A lane carries the state of its 16 channels round the 16-stage loop, one channel a stage, so every bit of channel state is held once in each stage. The accumulators p and s, 32 bits each in 16-bit halves, take 4 x 16 x 16 = 1,024 flip-flops, the restart counts 16 x 7 = 112 and the trigger state of the eight strips 8 x 10 = 80. The 16 thresholds of 18 bits add 288, the seven stages that bring every hit to the FIFO exactly 20 cycles after its sample 7 x 22 = 154, and the FIFO 4 x 22 = 88. The other 547 of the lane's 2,293 flip-flops are the pipeline registers of the differences, the pole-zero product and the shift, the history RAM's capture register and the register read path. Flip-flops are three quarters of the lanes' area at synthesis and four fifths after the scan swap (run 027), so the lanes' size follows the loop depth and the state widths rather than their arithmetic.
 - Cluster builders. Each builder forms all 16 possible clusters of its side at the full 25-bit width, whatever ``CLUSTERS`` is: 16 pair sums, then a segmented prefix sum over the 16 strip pairs in four levels, registered after the first, the third and the last (3 x 16 x 25 = 1,200 flip-flops). Beside it stand the sum copy for the matrix (400 flip-flops) and eight bound units, each a 25-bit shift by S, two subtractions and a clamp, with their 8 x 25-bit results (200). The plan allowed 5,000 cells for both builders, and their adders and wide registers make up about half of the block's excess over the plan at synthesis.
 - Sorters. Each sorter compares every pair of its 16 slots on 26-bit keys (presence and the 25-bit sum), 120 compares split into 13-bit halves so that no carry chain runs through 26 bits (run 002). Sixteen ranks then each count 15 results, and the order is registered twice, as a 4-bit index and a 16-bit one-hot select (64 and 256 flip-flops). The compare array does not shrink with ``CLUSTERS``, which is why 8 clusters a side saved little (run 007).
-- Match matrix. The matrix compares each side's eight bounds with all 16 sums of the other side in each of two cycles, 256 comparisons of 25 bits a cycle on one set of comparators, and registers the results of both cycles (512 flip-flops). It then ANDs the two results of each pair and puts the 16 x 16 results into sorted order with two levels of AND-OR selection by the sorters' one-hot selects, 16 terms for each of 256 outputs in each level. After routing it keeps fewer than half of its synthesized cells under its own names, because the flow took out its buffers and the timing repair rebuilt much of its AND-OR logic, which the table counts on the row of rebuilt logic.
+- Match matrix. The matrix compares each side's eight bounds with all 16 sums of the other side in each of two cycles, 256 comparisons of 25 bits a cycle on one set of comparators, and registers the results of both cycles (512 flip-flops). It then ANDs the two results of each pair and puts the 16 x 16 results into sorted order with two levels of AND-OR selection by the sorters' one-hot selects, 16 terms for each of 256 outputs in each level. After routing it keeps only about half of its synthesized cells under its own names, because the flow took out its buffers and the timing repair rebuilt much of its AND-OR logic, which the table counts on the row of rebuilt logic.
 - Pair assigner. The assigner holds the whole window for the 16 decision cycles: both sides' sums (2 x 400 flip-flops), upper-strip energies (2 x 320), lowest strips (2 x 80) and sorted indices (2 x 64), 1,728 of its 2,359 flip-flops. Most of the rest belong to the fraction pipeline, which divides the upper-strip energy of both clusters by their 25-bit sums, two quotient bits a stage.
-- Window collector. The collector holds the strip table, 64 strips of 20-bit energy, and captures it whole at every close so that the next window can start at once, which takes 2 x 64 x 20 = 2,560 of its 2,830 flip-flops. Flip-flops are nine tenths of its area after routing (run 022).
+- Window collector. The collector holds the strip table, 64 strips of 20-bit energy, and captures it whole at every close so that the next window can start at once, which takes 2 x 64 x 20 = 2,560 of its 2,830 flip-flops. Flip-flops are nine tenths of its area after routing (run 027).
 
 History RAM rows (DR5)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -507,12 +507,14 @@ Bands
      - 955.3
      - ``cal_ram`` and calibrator at the corridor's mouth, builders and sorters (front west, back east), matrix at the centre, collector and assigner round them; the two ``event_ram`` in the north-west and north-east corners, R0, pins facing south
 
-The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,194,828 um² at synthesis, and the back end the other 1,339,314 um².
+The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,188,125 um² at synthesis, and the back end the other 1,323,995 um².
+
+Since release 1.1 the lane band is no longer derived on each run. Like the outline, it is fixed at release 1.0's height, 752.22 um (``LANE_BAND`` in the flow settings), which keeps row B and the calibration RAM where they were. Release 1.1's register bridge, which the rule counts in the back end's share, has 336 fewer flip-flops, so the rule would give 756.00 um, one row more. The back end would then be one row shorter, and the back sorter's fence would come out 3.84 um wider than its side of the back end, where the script stops.
 
 Lane band (DR6)
 ~~~~~~~~~~~~~~~
 
-The lanes hold 18,344 flip-flops and the sample input 145. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 45% of the band's 2.58 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 71% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 752 um tall, from the measured areas.
+The lanes hold 18,344 flip-flops and the sample input 117. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 45% of the band's 2.58 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 69% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 752.22 um tall, the height that release 1.0's measured areas gave.
 
 SRAMs
 -----
@@ -573,31 +575,33 @@ Global placement alone has each unit of the plan held in a fence. The placer kee
    * - lane band
      - the eight lanes, ``u_sample_input``, ``u_arbiter``, ``u_reg_bridge``
      - 0, 219.77 to 3,433.44, 971.99
-     - 71%
+     - 69%
    * - calibrator
      - ``u_calibrator``, round its RAM at the corridor's mouth
      - 1,448.16, 1,190.70 to 1,984.80, 1,447.74
      - 54%
    * - matrix
      - ``u_matrix``, the back end's centre column
-     - 1,090.56, 1,447.74 to 2,342.88, 1,954.26
+     - 1,088.64, 1,447.74 to 2,344.80, 1,954.26
      - 48%
    * - front builder
      - ``u_builder_front``
-     - 0, 1,190.70 to 1,090.56, 1,625.40
+     - 0, 1,190.70 to 1,088.64, 1,625.40
      - 56%
    * - front sorter
      - ``u_sorter_front``
-     - 25.92, 1,625.40 to 1,090.56, 1,882.44
+     - 29.76, 1,625.40 to 1,088.64, 1,882.44
      - 48%
    * - back builder
      - ``u_builder_back``
-     - 2,342.88, 1,190.70 to 3,433.44, 1,625.40
+     - 2,344.80, 1,190.70 to 3,433.44, 1,625.40
      - 56%
    * - back sorter
      - ``u_sorter_back``
-     - 2,342.88, 1,625.40 to 3,413.76, 1,882.44
+     - 2,344.80, 1,625.40 to 3,416.64, 1,882.44
      - 48%
+
+The back end's fences follow its units' synthesized areas on every run, so release 1.1's netlist moved them from where release 1.0 had them. The matrix grew 3.84 um wider, 1.92 um on each side, which moved the inner edges of the builders and the sorters by as much, and the sorters' own areas moved their outer edges by 3.84 um (front) and 2.88 um (back). The lane band's and the calibrator's fences did not move.
 
 The sorters stop 70 um short of the event RAMs, which leaves a band for the event buffer's wires into the RAMs' pins (run 013). The collector, the assigner, the event buffer, the time counter and the register port have no fence and take the rest of the back end: the collector's strip table lies above the builders, each half by its own side, and the assigner and event buffer along the north edge. The lane band's fence keeps the lanes of row B out of the back end and the back end's units out of the lane band, which had put several hundred needless nets across row B (run 010).
 
@@ -681,7 +685,7 @@ After the floorplan every plain flip-flop is replaced by its scan twin with its 
 Clock tree
 ----------
 
-The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, the kit's fanout limit, from ``sg13g2_buf_4``, ``_8`` and ``_16``. No buffer distance is set, since the tree builder buffers long wires itself and a set distance only added levels (run 008). Clock gates are balanced with the rest of the tree.
+The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, the kit's fanout limit, from ``sg13g2_buf_4``, ``_8`` and ``_16``. No buffer distance is set, since the tree builder buffers long wires itself and a set distance only added levels (run 008). Clock gates are balanced with the rest of the tree. The table gives run 027's trees as the tree builder reported them.
 
 .. list-table::
    :header-rows: 1
@@ -692,20 +696,20 @@ The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, t
      - levels
      - latency at slow (ns)
    * - ``core_clk`` registers
-     - 31,240
-     - 5,326
-     - 10 to 12
-     - 2.05 to 2.21
+     - 30,876
+     - 5,412
+     - 11 to 13
+     - 2.06 to 2.22
    * - ``cfg_clk`` registers
      - 85
-     - 17
+     - 18
      - 4
-     - 0.60 to 0.61
+     - 0.61 to 0.62
    * - SRAM clock pins
      - 19
      - 30
      - 5
-     - 1.02 to 1.07
+     - 1.02 to 1.06
 
 After the tree the clocks are propagated and the constraints are read again, so that the port budgets count from the registers' mean arrival, and setup and hold are repaired with a hold margin of 0.1 ns, which the SRAMs' inputs need.
 
@@ -718,7 +722,7 @@ A history RAM read takes about 7.3 ns to its capture register with the derate an
 2. A buffer at the clock port drives a net of their own, on which a tree of its own is built. That tree shares only the clock port with the register tree. Hanging the RAMs from the register tree instead gave leads from 0.17 to 1.13 ns, since that tree spends its latency low down (run 008).
 3. The lead of each SRAM is its pin's late arrival less the mean early arrival of the registers within 200 um, at the slow corner, because the derates act on both trees' whole lengths. Until every lead is at least 1.0 ns, an ``sg13g2_buf_4`` is put ahead of the register tree's root.
 
-In run 022 three buffers held back the register tree, and the leads came to 1.099 to 1.170 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
+In run 027 three buffers held back the register tree, and the leads came to 1.105 to 1.178 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
 
 Stage margin
 ~~~~~~~~~~~~
@@ -733,4 +737,4 @@ Sign-off times the slow corner at 1.12 times the extracted capacitance and the f
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. In run 022 routing left -0.271 ns of setup in the flow's terms, that is with the stage margin. The repair brought setup to +0.086 ns and hold to +0.077 ns, both short of their aims, and detailed routing left no marker. The layout of run 019, which the repair left at -0.070 ns, met setup by 0.031 ns and hold by 0.087 ns at sign-off.
+Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires. The cells that ``flow/eco_sizes.tcl`` lists are then taken up in size, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. The list holds the slow stages of the paths that sign-off's timer reads slower than the router's, by more than the 0.2 ns margin. ``scripts/eco_sizes.py`` wrote it from run 026's sign-off setup reports, taking every stage of 0.3 ns or more on a path with less than 0.1 ns of slack one drive size up, or two sizes up from 0.8 ns. That gave 13 cells, 10 of them of size 1. While the list is not empty the repair runs whatever the slack, and the flow stops if a listed cell is missing or is not of the type that the list names. Some of the cells are the flow's own repair buffers, whose names follow the thread count, so the flow must run on 8 threads. In run 027 routing left -0.639 ns of setup in the flow's terms, that is with the stage margin. The repair brought setup to +0.121 ns, short of its aim, and hold to +0.101 ns, and detailed routing left no marker. At sign-off the layout met setup by 0.120 ns at the slow corner and hold by 0.068 ns at the fast corner. The layout of run 019, which the repair left at -0.070 ns, met setup by 0.031 ns and hold by 0.087 ns at sign-off.

@@ -80,3 +80,14 @@ The flow took 7 minutes, the sign-off 33 and the checks 3, 42.5 minutes in all.
 Both margins are smaller than release 1.0's. The worst setup path runs inside the pair assigner, from ``decide_back_q[2]`` to ``fetch_q[6]`` (+0.120 ns). A size-1 inverter on it (``rebuffer253083``) drives 231 fF at a 1.45 ns slew and takes 1.09 ns, the same kind of stage as run 026's miss. The ECO step left it, because it only takes paths under 0.1 ns, and the path had more slack than that in run 026. The worst hold path is a scan connection in the window collector, from ``entry[5].energy_q[4]`` to the scan input of ``capture_energy_q[103]`` (+0.068 ns at the fast corner), where the capture register's clock comes 0.15 ns after the entry's through its own clock gate. The flow's own timer read 0.101 ns there, which met its hold margin. Release 1.0's worst hold (+0.077 ns) was of the same kind. No path that the ECO step touched is among the five worst of either check.
 
 The static drop on VDD rose from 0.056% to 0.085%, at a clock-tree leaf buffer near the middle of the back end. It stays far under the 3% share.
+
+The hand-off views were written from this run's database in the same clone (``make views``, one session for each corner) and read back with no fault in 41 seconds together (``make views_check``):
+
+.. code-block:: text
+
+   slow corner: differences in ps; largest at a port +2.4 ps (reg_rdata[3] latest output against cfg_clk)
+   fast corner: differences in ps; largest at a port +1.3 ps (reg_rdata[11] latest output against cfg_clk)
+   clock core_clk 8 ns, clock cfg_clk 50 ns; 614 slacks compared, 0 differ by over 0.5 ps, largest +0.0 ps (cfg_rst_n setup)
+   VIEWS LAYOUT PASS: 0 faults
+   VIEWS NETLIST PASS: 0 faults
+   VIEWS TIMING PASS: 0 faults
