@@ -201,7 +201,7 @@ Release 1.0 also registered the register bus and the slot index once for each la
      - 025
      - 2.568
 
-The fanout of a register bit is the number of pins that it drives through buffers and inverters, without scan inputs. The single register that a group replaces would drive the loads of all its copies and of the original beside them, so its fanout is their sum, bit by bit, in the same layout. The synthesized netlist holds the copies too, but the placement repair rebuilds logic behind them, so both figures come from the same layout. The report fails when a group named above is missing from the layout, when the copies of a register differ in their bits, when a copy bit drives nothing, or when a register's copies have no row, or more than one, in the table above. ``make duplicates DOC_RUN=NNN`` rewrites the table below from the routed layout of run NNN.
+The fanout of a register bit is the number of pins that it drives through buffers and inverters, without scan inputs. The single register that a group replaces would drive the loads of all its copies and of the original beside them, so its fanout is their sum, bit by bit, in the same layout. The synthesized netlist holds the copies too, but the placement repair rebuilds logic behind them, so both figures come from the same layout. The report fails when a group named above is missing from the layout, when the copies of a register differ in their bits, when a copy bit drives nothing, or when a register's copies have no row, or more than one, in the first table. It also fails when a single register of the second table is missing from the layout, still has copies, or has a bit that drives nothing. ``make duplicates DOC_RUN=NNN`` rewrites the tables below from the routed layout of run NNN.
 
 .. begin duplicates report
 
