@@ -93,3 +93,5 @@ The hand-off views were written from this run's database in the same clone (``ma
    VIEWS TIMING PASS: 0 faults
 
 The scan chains hold 85 ``cfg_clk`` flip-flops in chain 0 and 1,625 or 1,626 ``core_clk`` flip-flops in each of chains 1 to 19, 30,961 in all, and the longest shifts in 1,626 cycles. Chain 0 now begins at the first stage of a reset synchronizer, so sign-off counts 81 ``cfg_clk`` port registers where release 1.0 had 80. The crossings check passed, as chains that end on a synchronizer's first stage are what it refuses.
+
+Continuous integration (``.ci/run``) passed on a fresh clone of commit 8e7f7d5 with an empty home folder in 14.4 minutes (``ci: 6 passed, 0 failed``). Its routed database was byte for byte run 027's.
