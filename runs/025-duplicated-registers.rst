@@ -1,9 +1,9 @@
 025: duplicated registers at placement and global route
 ========================================================
 
-Release 1.0 copied four registers for fanout, and only the half select copies answered a placed path (run 003). The register bus copies (one a lane, 46 bits each), the slot index copies (one a lane, 4 bits each) and the cluster sum copies (400 bits each side) were written before the first placement. Run 025 settles each of the three groups on placed timing.
+Release 1.0 copied four registers for fanout, and only the half select copies answered a placed path (run 003). The register bus copies (one a lane, 46 bits each in the RTL), the slot index copies (one a lane, 4 bits each) and the cluster sum copies (400 bits each side) were written before the first placement. Run 025 settles each of the three groups on placed timing.
 
-Release 1.0's RTL (commit 1debec4) was built through global route in four versions, each with ``make variant VARIANT=NAME VARIANT_BASE=1debec4`` at commit 39e3d12 on 7 threads: as released (``base``), with the three groups replaced by the single registers that they copy (``single_registers``), and with the bus and slot copies cut to one a column of lanes (``column_copies``) or one a half of the lane band (``half_copies``). The outline and the lane band are those of release 1.0, so the macros, pins and fences stand where they did, and ``base`` gave exactly the placement of run 024's flow database (every figure below equal to the last digit). Each version took about 4.5 minutes.
+Release 1.0's RTL (commit 1debec4) was built through global route in four versions, each with ``make variant VARIANT=NAME VARIANT_BASE=1debec4`` at commit 39e3d12 on 7 threads: as released (``base``), with the three groups replaced by the single registers that they copy (``single_registers``), and with the bus and slot copies cut to one a column of lanes (``column_copies``) or one a half of the lane band (``half_copies``). The outline and the lane band are those of release 1.0, so the macros and pins stand where they did and the fences follow each version's netlist. ``base`` gave exactly the placement of run 024's flow database (every figure below equal to the last digit). Each version took about 4.5 minutes.
 
 ``make register_paths`` timed each stage's database with the flow's estimated parasitics and sign-off's 0.25 ns setup uncertainty on every endpoint. The flow's own constraints give the lanes, sorters and matrix 1.5 ns, so that its repair aims at the stage limit, and a path into them reads 15.6 points of the period higher in the flow's terms. The stage use of a path is (period - slack) / period, as in the stage figure.
 
