@@ -95,3 +95,9 @@ The hand-off views were written from this run's database in the same clone (``ma
 The scan chains hold 85 ``cfg_clk`` flip-flops in chain 0 and 1,625 or 1,626 ``core_clk`` flip-flops in each of chains 1 to 19, 30,961 in all, and the longest shifts in 1,626 cycles. Chain 0 now begins at the first stage of a reset synchronizer, so sign-off counts 81 ``cfg_clk`` port registers where release 1.0 had 80. The crossings check passed, as chains that end on a synchronizer's first stage are what it refuses.
 
 Continuous integration (``.ci/run``) passed on a fresh clone of commit 8e7f7d5 with an empty home folder in 14.4 minutes (``ci: 6 passed, 0 failed``). Its routed database was byte for byte run 027's.
+
+The kit's extra DRC rules were run on this run's GDS on their own, in the same clone (``make extra_drc``: the sign-off's DRC check on three cores with ``extra_rules = true``). Every group gave no marker, on the database comparison and on 862 rules. The check took 2 hours 19 minutes, and the group of well, active and fill rules 2 hours 11 minutes on one core. Density was not checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8352 s
