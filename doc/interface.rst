@@ -156,13 +156,20 @@ Port timing
 Sample bus
 ----------
 
-Every cycle the bus carries one sample for each of the eight lanes. Lane i takes ``sample_data[14i+13:14i]``. ``sample_slot`` must count 0, 1, ..., 15, 0, ... in consecutive cycles; the block does not check it. In slot s, lane i carries channel s of that lane:
+Every cycle the bus carries one sample for each of the eight lanes. Lane i takes ``sample_data[14i+13:14i]``. ``sample_slot`` must count 0, 1, ..., 15, 0, ... in consecutive cycles. The block counts the breaks of that rule in ``SLOT_SLIPS`` (Slot check, below) and otherwise uses the slot as received: what the lanes do after a slip is not specified. In slot s, lane i carries channel s of that lane:
 
 - even slots carry the high-gain channel, odd slots the low-gain channel, of strip ``8*(i mod 4) + s/2`` (integer division);
 - lanes 0 to 3 serve the front side and lanes 4 to 7 the back side, each with strips 0 to 31;
 - the high-gain sample of a strip and its low-gain sample of the same sample period arrive in consecutive cycles, high gain first.
 
 The global channel number of lane i, slot s is ``16*i + s`` (0 to 127). It addresses thresholds and calibration words.
+
+Slot check
+~~~~~~~~~~
+
+A slip is an edge at which the sample input takes a ``sample_slot`` other than the slot that it took at the previous edge plus 1, modulo 16. A repeated slot, a slot sequence run backwards and a jump are each one slip at every edge that breaks the rule; a sequence that resumes counting from the slot after a slip is a single slip. The first sample taken after a core reset (at the second edge after ``core_rst_n`` rises) has no predecessor and is not a slip; the sample after it is compared with it.
+
+``SLOT_SLIPS`` counts the slips like the other status counters (saturating at 0xFFFFFFFF, cleared by a write). A slip at the edge that takes the sample is counted at the next edge, and a write to ``SLOT_SLIPS`` that takes effect at that next edge clears the counter and loses the slip from the count, as for every status counter (Where requests meet). The register port's timing does not fix, at the ports, the edge at which a write takes effect, so software that clears the counter reads it again later to learn of slips after the write.
 
 Samples are unsigned 14-bit codes (offset binary). Each channel is sampled every 16 cycles (7.8125 MS/s). "Sample n of a channel" counts that channel's samples.
 
@@ -330,8 +337,8 @@ Addresses are word addresses. All registers are in the ``core_clk`` domain. Unli
    * - 0x000
      - ``ID``
      - 31:0
-     - 0x42530001
-     - read only
+     - 0x42530002
+     - read only; 0x42530001 in release 1.1, which has no ``SLOT_SLIPS``
    * - 0x001
      - ``STATUS``
      - 7:0
@@ -382,6 +389,11 @@ Addresses are word addresses. All registers are in the ``core_clk`` domain. Unli
      - 31:0
      - 0
      - dropped windows (saturating)
+   * - 0x014
+     - ``SLOT_SLIPS``
+     - 31:0
+     - 0
+     - sample slot slips (Slot check; saturating)
    * - 0x100 + 0x20 i
      - ``SHAPE`` of lane i
      - 5:0 R, 12:8 F, 21:16 DELAY

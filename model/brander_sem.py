@@ -26,6 +26,7 @@ THRESHOLD_MAX = (1 << 18) - 1
 SAMPLE_MAX = (1 << 14) - 1
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
+ID_VALUE = 0x42530002
 
 # lanes start this many sample periods before period 0, so m >= 64 there
 PRE_ROLL = 128
@@ -101,12 +102,83 @@ class Registers:
         elif offset >= 0x10:
             self.thresholds[SLOTS * lane + offset - 0x10] = data & THRESHOLD_MAX
 
+    def read(self, address):
+        if address == 0x000:
+            return ID_VALUE
+        if address == 0x002:
+            return self.window
+        if address == 0x003:
+            return self.match_a
+        if address == 0x004:
+            return self.match_s
+        if address == 0x005:
+            return self.sat_code
+        if address == 0x006:
+            return self.cal_bank
+        raise ValueError(f"address {address:03X} is not a configuration register of the model")
+
     @classmethod
     def from_writes(cls, writes):
         registers = cls()
         for address, data in writes:
             registers.write(address, data)
         return registers
+
+
+# status counters
+
+COUNTERS = {
+    "FIFO_DROPS": 0x010,
+    "DUPLICATE_HITS": 0x011,
+    "WINDOWS": 0x012,
+    "WINDOWS_DROPPED": 0x013,
+    "SLOT_SLIPS": 0x014,
+}
+
+
+class StatusCounters:
+    def __init__(self):
+        self.values = dict.fromkeys(COUNTERS, 0)
+
+    def read(self, address):
+        for name, counter_address in COUNTERS.items():
+            if counter_address == address:
+                return self.values[name]
+        raise ValueError(f"address {address:03X} is not a status counter")
+
+    def edge(self, events, write_address=None):
+        """One core edge. events: counts by counter name. A write that takes effect at
+        this edge clears its counter, and the counter's events at the edge are lost."""
+        for name, address in COUNTERS.items():
+            if address == write_address:
+                self.values[name] = 0
+            else:
+                self.values[name] = min(self.values[name] + events.get(name, 0), MASK32)
+
+
+class SlotCheck:
+    """Slips of sample_slot, edge by edge from the first sample taken after a core reset."""
+
+    def __init__(self, counters=None):
+        self.counters = counters if counters is not None else StatusCounters()
+        self.reset()
+
+    def reset(self):
+        self.counters.values = dict.fromkeys(COUNTERS, 0)
+        self.previous = None
+        self.slip = False
+
+    def edge(self, slot, write_address=None):
+        # a slip is counted at the edge after the one that takes its sample
+        self.counters.edge({"SLOT_SLIPS": int(self.slip)}, write_address)
+        self.slip = self.previous is not None and slot != (self.previous + 1) % SLOTS
+        self.previous = slot
+        return self.counters.values["SLOT_SLIPS"]
+
+
+def slot_slips(slots):
+    """Slips in a run of slots taken at consecutive edges after a core reset."""
+    return sum(slot != (previous + 1) % SLOTS for previous, slot in zip(slots, slots[1:]))
 
 
 # shaping
@@ -487,6 +559,8 @@ class Result:
             "DUPLICATE_HITS": len(self.duplicates),
             "WINDOWS": len(self.records),
             "WINDOWS_DROPPED": self.dropped_windows,
+            # the stimulus takes every slot in order
+            "SLOT_SLIPS": 0,
         }
 
 

@@ -222,6 +222,116 @@ def test_record_commits_32_cycles_after_close():
     assert buffer.offer(1032, [0]) == (1064, 1069)
 
 
+# registers and the slot check
+
+SLOT_SLIPS = model.COUNTERS["SLOT_SLIPS"]
+
+
+def slip_readings(slots, write_edges=(), check=None):
+    check = check if check is not None else model.SlotCheck()
+    return [check.edge(slot, SLOT_SLIPS if edge in write_edges else None) for edge, slot in enumerate(slots)]
+
+
+def test_id_and_counter_addresses():
+    assert model.Registers().read(0x000) == 0x42530002
+    assert list(model.COUNTERS.values()) == [0x010, 0x011, 0x012, 0x013, 0x014]
+    counters = model.StatusCounters()
+    assert [counters.read(address) for address in range(0x010, 0x015)] == [0] * 5
+    with pytest.raises(ValueError):
+        counters.read(0x015)
+
+
+def test_slots_in_order_never_slip():
+    slots = [(7 + edge) % model.SLOTS for edge in range(70)]
+    assert slip_readings(slots) == [0] * 70
+    assert model.slot_slips(slots) == 0
+
+
+def test_single_slip_is_counted_at_the_next_edge():
+    # slot 9 taken at edge 3 breaks the count, and counting resumes from it
+    slots = [0, 1, 2, 9, 10, 11, 12]
+    assert slip_readings(slots) == [0, 0, 0, 0, 1, 1, 1]
+    assert model.slot_slips(slots) == 1
+
+
+def test_repeated_slot():
+    assert slip_readings([3, 4, 4, 5, 6, 7]) == [0, 0, 0, 1, 1, 1]
+    assert slip_readings([4, 4, 4, 4, 5, 6]) == [0, 0, 1, 2, 3, 3]
+    assert model.slot_slips([4, 4, 4, 4, 5]) == 3
+
+
+def test_backwards_sequence_slips_at_every_edge():
+    slots = [9, 8, 7, 6, 5, 6]
+    assert slip_readings(slots) == [0, 0, 1, 2, 3, 4]
+    assert model.slot_slips(slots) == 4
+
+
+def test_several_slips_in_a_row():
+    slots = [0, 5, 9, 2, 14, 15, 0, 1]
+    assert slip_readings(slots) == [0, 0, 1, 2, 3, 4, 4, 4]
+    assert model.slot_slips(slots) == 4
+
+
+def test_wrap_from_15_to_0_is_not_a_slip():
+    assert slip_readings([14, 15, 0, 1, 15, 0]) == [0, 0, 0, 0, 0, 1]
+
+
+def test_first_sample_after_a_core_reset_has_no_predecessor():
+    assert slip_readings([11, 12, 13]) == [0, 0, 0]
+    assert model.slot_slips([11, 12, 13]) == 0
+
+    check = model.SlotCheck()
+    assert slip_readings([0, 1, 6, 6, 7], check=check) == [0, 0, 0, 1, 2]
+    check.reset()
+    assert check.counters.read(SLOT_SLIPS) == 0
+
+    # slot 3 follows slot 7 before the reset, but is the first sample after it
+    assert slip_readings([3, 4, 5, 5, 6], check=check) == [0, 0, 0, 0, 1]
+
+
+def test_counter_saturates():
+    check = model.SlotCheck()
+    check.counters.values["SLOT_SLIPS"] = model.MASK32 - 2
+    assert slip_readings([0, 0, 0, 0, 0, 0], check=check) == [model.MASK32 - 2, model.MASK32 - 2, model.MASK32 - 1,
+                                                               model.MASK32, model.MASK32, model.MASK32]
+
+    counters = model.StatusCounters()
+    counters.values["FIFO_DROPS"] = model.MASK32 - 3
+    counters.edge({"FIFO_DROPS": 8})
+    assert counters.read(0x010) == model.MASK32
+
+
+def test_write_clears_and_loses_a_slip_at_the_same_edge():
+    slots = [0, 1, 2, 9, 10, 10, 11, 12]
+
+    # slip at edge 3, counted at edge 4, where the write takes effect
+    assert slip_readings(slots, write_edges={4}) == [0, 0, 0, 0, 0, 0, 1, 1]
+
+    # a write one edge earlier or later does not lose it
+    assert slip_readings(slots, write_edges={3}) == [0, 0, 0, 0, 1, 1, 2, 2]
+    assert slip_readings(slots, write_edges={5}) == [0, 0, 0, 0, 1, 0, 1, 1]
+
+
+def test_write_clears_only_its_own_counter():
+    check = model.SlotCheck()
+    slip_readings([5, 5, 5, 5, 6], check=check)
+    check.counters.edge({"WINDOWS": 1}, write_address=model.COUNTERS["WINDOWS_DROPPED"])
+    assert check.counters.read(SLOT_SLIPS) == 3 and check.counters.read(0x012) == 1
+    check.counters.edge({"WINDOWS": 1, "SLOT_SLIPS": 1}, write_address=SLOT_SLIPS)
+    assert check.counters.read(SLOT_SLIPS) == 0 and check.counters.read(0x012) == 2
+
+
+def test_count_after_the_last_edge_equals_the_slips():
+    sequence = make_cases.Sequence(1414)
+    for _ in range(50):
+        slots = [sequence.integer(0, model.SLOTS - 1)]
+        for _ in range(sequence.integer(0, 60)):
+            step = 1 if sequence.integer(0, 3) else sequence.integer(0, model.SLOTS - 1)
+            slots.append((slots[-1] + step) % model.SLOTS)
+        next_slot = (slots[-1] + 1) % model.SLOTS
+        assert slip_readings(slots + [next_slot])[-1] == model.slot_slips(slots)
+
+
 # committed vectors
 
 def test_committed_cases_are_current(tmp_path):
@@ -237,4 +347,6 @@ def test_committed_cases_are_current(tmp_path):
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))
 def test_model_reads_back_each_case(name):
     folder = make_cases.ROOT / "tests" / "cases" / name
-    assert model.run_case(folder).words == model.read_expected(folder / "expected.hex")
+    result = model.run_case(folder)
+    assert result.words == model.read_expected(folder / "expected.hex")
+    assert list(result.counters()) == list(model.COUNTERS) and result.counters()["SLOT_SLIPS"] == 0

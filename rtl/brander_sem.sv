@@ -91,6 +91,7 @@ module brander_sem #(
   logic         duplicate_hit;
   logic         window_accepted;
   logic         window_dropped;
+  logic         slot_slip;
   logic [9:0]   window_length;
   logic [24:0]  match_a;
   logic [4:0]   match_shift;
@@ -117,6 +118,7 @@ module brander_sem #(
     .duplicate_hit   (duplicate_hit),
     .window_accepted (window_accepted),
     .window_dropped  (window_dropped),
+    .slot_slip       (slot_slip),
     .window_length   (window_length),
     .match_a         (match_a),
     .match_shift     (match_shift),
@@ -130,12 +132,14 @@ module brander_sem #(
 
   sample_input u_sample_input (
     .clk         (core_clk),
+    .rst_n       (core_reset_n),
     .sample_data (sample_data),
     .sample_slot (sample_slot),
     .time_sync   (time_sync),
     .lane_sample (lane_sample),
     .slot        (slot),
-    .sync_q      (sync_q)
+    .sync_q      (sync_q),
+    .slot_slip   (slot_slip)
   );
 
   // shaper lanes

@@ -19,13 +19,14 @@ module reg_bridge (
   input  logic         duplicate_hit,
   input  logic         window_accepted,
   input  logic         window_dropped,
+  input  logic         slot_slip,
   output logic [9:0]   window_length,
   output logic [24:0]  match_a,
   output logic [4:0]   match_shift,
   output logic [13:0]  sat_code
 );
 
-  localparam logic [31:0] ID_VALUE        = 32'h4253_0001;
+  localparam logic [31:0] ID_VALUE        = 32'h4253_0002;
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_STATUS     = 12'h001;
   localparam logic [11:0] ADDR_WINDOW     = 12'h002;
@@ -33,7 +34,7 @@ module reg_bridge (
   localparam logic [11:0] ADDR_MATCH_S    = 12'h004;
   localparam logic [11:0] ADDR_SAT_CODE   = 12'h005;
   localparam logic [11:0] ADDR_COUNTERS   = 12'h010;
-  localparam int          COUNTERS        = 4;
+  localparam int          COUNTERS        = 5;
   localparam int          ANSWER_DELAY    = 3;
   localparam logic [9:0]  WINDOW_MIN      = 10'd16;
 
@@ -182,6 +183,7 @@ module reg_bridge (
     increment[1] = {3'b000, duplicate_hit};
     increment[2] = {3'b000, window_accepted};
     increment[3] = {3'b000, window_dropped};
+    increment[4] = {3'b000, slot_slip};
   end
 
   for (genvar index = 0; index < COUNTERS; index++) begin : counter
@@ -215,6 +217,7 @@ module reg_bridge (
       ADDR_COUNTERS + 12'd1: local_rdata = counter_q[1];
       ADDR_COUNTERS + 12'd2: local_rdata = counter_q[2];
       ADDR_COUNTERS + 12'd3: local_rdata = counter_q[3];
+      ADDR_COUNTERS + 12'd4: local_rdata = counter_q[4];
       default:              local_rdata = '0;
     endcase
   end
