@@ -15,6 +15,19 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
+# Release 1.2 is release 1.1's routed layout with a functional ECO. The flow
+# builds 1.1 from its own RTL, which eco/rtl_1_2.patch taken back from rtl/
+# gives, and the ECO stage patches that layout to the RTL in rtl/.
+BASE_RTL_DIR := $(CURDIR)/build/release_1_1
+BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
+FLOW_RTL_FILES ?= $(BASE_RTL_FILES)
+FLOW_RTL_DEP ?= $(BASE_RTL_DIR)/rtl.md5
+ECO_SYNTH_DIR := $(WORK_HOME)/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
+ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
+ECO_REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
+FINAL_RESULTS := $(ECO_RESULTS)
+
 include tools/tools.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -23,7 +36,19 @@ FLOW_DONT_USE = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS
 STAGE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
 
 .PHONY: synth floorplan place cts grt route final gds flow ci early check_floorplan signoff clean_flow
-flow: gds
+flow: gds eco
+
+# release 1.1's RTL, checked file by file; the stamp keeps its date while the
+# derived RTL stays release 1.1's, so a change in rtl/ reruns only the ECO
+$(BASE_RTL_DIR)/rtl.md5: $(RTL_FILES) eco/rtl_1_2.patch eco/rtl_1_1.md5
+	rm -rf $(BASE_RTL_DIR)/new
+	mkdir -p $(BASE_RTL_DIR)/new
+	cp -r rtl $(BASE_RTL_DIR)/new/
+	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_RTL_DIR)/new < eco/rtl_1_2.patch
+	cd $(BASE_RTL_DIR)/new && md5sum --check --quiet $(CURDIR)/eco/rtl_1_1.md5
+	test $$(ls $(BASE_RTL_DIR)/new/rtl | wc -l) -eq $$(wc -l < eco/rtl_1_1.md5)
+	rsync -rc --delete $(BASE_RTL_DIR)/new/rtl/ $(BASE_RTL_DIR)/rtl/
+	cmp -s eco/rtl_1_1.md5 $@ || cp eco/rtl_1_1.md5 $@
 
 # synthesis
 synth: $(SYNTH_DIR)/area.txt
@@ -115,7 +140,8 @@ variant:
 	$(if $(filter base,$(VARIANT)),,patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(VARIANT_HOME)/new < variants/$(VARIANT).patch)
 	rsync -rc --delete $(VARIANT_HOME)/new/rtl/ $(VARIANT_HOME)/rtl/
 	$(MAKE) --no-print-directory register_paths WORK_HOME=$(VARIANT_HOME)/flow \
-	  FLOORPLAN_DIR=$(VARIANT_HOME)/flow/floorplan RTL_FILES="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))"
+	  FLOORPLAN_DIR=$(VARIANT_HOME)/flow/floorplan FLOW_RTL_FILES="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))" \
+	  FLOW_RTL_DEP="$(addprefix $(VARIANT_HOME)/,$(RTL_FILES))"
 
 # detailed route, then the repair of what routing left and the fill cells
 route: $(REPORTS)/5_route_summary.txt
@@ -153,6 +179,38 @@ $(WORK_HOME)/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/picture.tcl > $(REPORTS)/layout_picture.log
 
+# the functional ECO: release 1.1's routed layout, checked against run 027's
+# DEF, takes the registers that the RTL in rtl/ adds and the patch of the
+# register read data (scripts/eco_patch.py, flow/eco_patch.tcl); then the
+# flow's last steps on the patched layout
+.PHONY: eco eco_patch
+eco: $(ECO_RESULTS)/6_final.gds $(WORK_HOME)/layout_eco.png
+
+eco_patch: $(WORK_HOME)/eco/patch.tcl
+
+$(WORK_HOME)/eco/patch.tcl: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py
+	python3 scripts/eco_patch.py --new $(ECO_SYNTH_NETLIST) --old $(SYNTH_NETLIST) --out $@ > $(WORK_HOME)/eco/patch.txt
+	cat $(WORK_HOME)/eco/patch.txt
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.def $(WORK_HOME)/eco/patch.tcl flow/eco_patch.tcl eco/start_def.md5
+	cd $(RESULTS) && md5sum --check --quiet $(CURDIR)/eco/start_def.md5 \
+	  || { echo "eco: the start layout is not release 1.1's (run 027)"; false; }
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_start.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PATCH=$(WORK_HOME)/eco/patch.tcl
+	grep -v '^first place' $(ECO_REPORTS)/5_4_eco.txt
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	$(ORFS) FLOW_VARIANT=eco do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+$(WORK_HOME)/layout_eco.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
+	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_REPORTS)/layout_picture.log
+
 # CI: the flow through detailed routing, held to the router's markers and the
 # slack that signoff/pending lists
 ci: $(REPORTS)/5_route_summary.txt flow/check_route.py
@@ -161,10 +219,10 @@ ci: $(REPORTS)/5_route_summary.txt flow/check_route.py
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $< --out build/signoff/early
 
-check_floorplan: $(RESULTS)/3_place.def $(RESULTS)/6_final.def
+check_floorplan: $(RESULTS)/3_place.def $(FINAL_RESULTS)/6_final.def
 	openroad -python -exit scripts/check_floorplan.py -- --def $(RESULTS)/3_place.def \
 	  $(addprefix --lef ,$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --chains
-	openroad -python -exit scripts/check_floorplan.py -- --def $(RESULTS)/6_final.def \
+	openroad -python -exit scripts/check_floorplan.py -- --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --chains --routed
 
 $(RESULTS)/3_place.def: $(REPORTS)/3_place_summary.txt
@@ -172,7 +230,7 @@ $(RESULTS)/3_place.def: $(REPORTS)/3_place_summary.txt
 # sign-off on a layout rebuilt from the RTL, then the project's own checks,
 # which run after a failed sign-off too. The sub-make has a line of its own,
 # since make -n runs every line that holds one.
-signoff: gds
+signoff: gds eco
 	@mkdir -p build/signoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/full; \
 	  echo $$? > build/signoff/full.status
@@ -183,7 +241,7 @@ signoff: gds
 # they take about three hours and must not share the machine's memory with
 # another sign-off run
 .PHONY: extra_drc
-extra_drc: gds
+extra_drc: gds eco
 	@mkdir -p build/signoff
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 3/patience = 20/' \
 	  signoff/$(DESIGN_NAME).toml > build/signoff/$(DESIGN_NAME)_extra_rules.toml

@@ -2,7 +2,7 @@ CHECKS := $(CURDIR)/build/checks
 CHECK_THREADS ?= 4
 
 # the last layout that the flow wrote, and whether it has a clock tree and wires
-LAST_LAYOUT := $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))
+LAST_LAYOUT := $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/5_route.odb $(FINAL_RESULTS)/4_cts.odb $(FINAL_RESULTS)/3_place.odb))
 LAYOUT_STAGE := $(firstword $(subst _, ,$(notdir $(LAST_LAYOUT))))
 LAYOUT_HAS_TREE := $(if $(filter 4 5 6,$(LAYOUT_STAGE)),1,0)
 LAYOUT_IS_ROUTED := $(if $(filter 5 6,$(LAYOUT_STAGE)),1,0)
@@ -18,7 +18,7 @@ DOC_RUN ?=
 # The checks follow the layout's name and time, not its rule, so that a check
 # never starts a run of the flow.
 $(CHECKS)/layout.id: layout_changes
-	@test -n "$(LAST_LAYOUT)" || (echo "no layout in $(RESULTS)"; false)
+	@test -n "$(LAST_LAYOUT)" || (echo "no layout in $(FINAL_RESULTS)"; false)
 	@mkdir -p $(CHECKS)
 	@echo "$(LAST_LAYOUT) $$(stat -c %Y $(LAST_LAYOUT))" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -50,7 +50,7 @@ stage_figure: $(CHECKS)/stage_timing.rpt scripts/stage_figure.py
 unit_sizes: scripts/unit_sizes.py
 	@test -n "$(DOC_RUN)" || (echo "name the run that made the layout: make unit_sizes DOC_RUN=NNN"; false)
 	@mkdir -p $(CHECKS)
-	python3 scripts/unit_sizes.py --netlist $(SYNTH_NETLIST) --def $(RESULTS)/6_final.def \
+	python3 scripts/unit_sizes.py --netlist $(ECO_SYNTH_NETLIST) --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --run $(DOC_RUN) \
 	  --rst $(CHECKS)/unit_sizes.rst --doc doc/floorplan.rst
 

@@ -1,4 +1,4 @@
-PICTURE_DEF ?= $(RESULTS)/6_final.def
+PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 # the run named in the pictures, the last in runs/runs.csv unless given
 PICTURE_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 

@@ -1,0 +1,483 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_start.odb 5_4_eco_start.sdc
+source $::env(FLOW_DIR)/parasitics.tcl
+source $::env(ECO_PATCH)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
+set max_loads 8
+set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+proc escaped {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name in the layout"
+  }
+  return $inst
+}
+
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# start: fill out, every start cell locked where it stands
+remove_fillers
+set start_status {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+puts $report "start: [dict size $start_status] cells without fill"
+
+global_route -start_incremental
+
+# nets of the patch: new ones by name, the layout's by the pin or port that
+# drives them; the read data inputs are taken before any is rewired
+set touched {}
+set new_nets {}
+proc patch_net {ref} {
+  global block pin_nets touched
+  lassign $ref kind name pin
+  switch $kind {
+    net {
+      set net [$block findNet [escaped $name]]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [escaped $name]]
+        dict set ::new_nets [$net getName] 1
+      } elseif {![dict exists $::new_nets [$net getName]]} {
+        error "eco: new net $name is in the layout already"
+      }
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+    }
+    pin {
+      set net [[[find_inst $name] findITerm $pin] getNet]
+    }
+    pin_net {
+      set net [dict get $pin_nets "$name/$pin"]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco: no net for $ref"
+  }
+  dict set touched [$net getName] $net
+  return $net
+}
+
+set pin_nets {}
+foreach cell $eco_cells {
+  foreach {pin ref} [lindex $cell 2] {
+    if {[lindex $ref 0] eq "pin_net"} {
+      lassign $ref kind name source_pin
+      dict set pin_nets "$name/$source_pin" [[[find_inst $name] findITerm $source_pin] getNet]
+    }
+  }
+}
+
+# registers, as scan flip-flops, and the cells of their cones and of the read patch
+set new_insts {}
+set new_registers {}
+foreach cell [concat $eco_registers $eco_cells] {
+  lassign $cell name master pins
+  if {[dict exists $scan_twin $master]} {
+    set master [dict get $scan_twin $master]
+    lappend new_registers $name
+  }
+  if {[$block findInst [escaped $name]] ne "NULL"} {
+    error "eco: $name is in the layout already"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] [escaped $name]]
+  foreach {pin ref} $pins {
+    [$inst findITerm $pin] connect [patch_net $ref]
+  }
+  dict set new_insts $name $inst
+}
+foreach rewire $eco_rewire {
+  lassign $rewire name pin ref
+  set iterm [[find_inst $name] findITerm $pin]
+  dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [patch_net $ref]
+}
+puts $report "patch: [llength $new_registers] registers, [expr {[dict size $new_insts] - [llength $new_registers]}] cells, [llength $eco_rewire] register inputs rewired"
+
+# first places: each new cell at the weighted mean of the cells that share
+# its nets, repeated until the cones have settled; detailed placement
+# legalizes. On a net of the layout only its driver counts, since such nets
+# (the register bus) reach far across the die.
+proc neighbours {inst} {
+  global new_nets
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {[dict exists $new_nets [$net getName]] || [$other isOutputSignal]} {
+        lappend result [$other getInst]
+      }
+    }
+  }
+  return $result
+}
+
+set places {}
+for {set round 0} {$round < 30} {incr round} {
+  dict for {name inst} $new_insts {
+    set x 0
+    set y 0
+    set weight 0
+    foreach other [neighbours $inst] {
+      set other_name [string map {\\ {}} [$other getName]]
+      if {[dict exists $new_insts $other_name]} {
+        if {![dict exists $places $other_name]} {
+          continue
+        }
+        lassign [dict get $places $other_name] ox oy
+        set w 1
+      } else {
+        lassign [inst_xy $other] ox oy
+        set w 2
+      }
+      set x [expr {$x + $w * $ox}]
+      set y [expr {$y + $w * $oy}]
+      incr weight $w
+    }
+    if {$weight} {
+      dict set places $name [list [expr {$x / $weight}] [expr {$y / $weight}]]
+    }
+  }
+}
+dict for {name inst} $new_insts {
+  if {![dict exists $places $name]} {
+    error "eco: $name shares no net with a placed cell"
+  }
+  lassign [dict get $places $name] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts $report "first place: $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
+
+# clock, reset and scan enable from the existing trees: a new register joins
+# the net of the nearest register that shares its tree while that net has
+# fewer than eight loads, the kit's fanout limit; otherwise the net's driver
+# is cloned beside the new register, on the net above it
+set clones {}
+proc tree_net {net} {
+  global block clones max_loads
+  if {[loads $net] < $max_loads} {
+    return $net
+  }
+  set name [$net getName]
+  if {[dict exists $clones $name]} {
+    set clone [dict get $clones $name]
+    if {[loads $clone] < $max_loads} {
+      return $clone
+    }
+  }
+  set source [driver $net]
+  if {$source eq "NULL"} {
+    error "eco: tree net $name has no driver"
+  }
+  set original [$source getInst]
+  set master [[$original getMaster] getName]
+  if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+    error "eco: tree net $name is driven by a $master, which is not cloned"
+  }
+  set above [tree_net [[$original findITerm A] getNet]]
+  set clone_name "[$original getName]_eco"
+  set suffix 0
+  while {[$block findInst $clone_name] ne "NULL"} {
+    set clone_name "[$original getName]_eco[incr suffix]"
+  }
+  set clone [odb::dbInst_create $block [$original getMaster] $clone_name]
+  set output [odb::dbNet_create $block "${clone_name}_net"]
+  $output setSigType [$net getSigType]
+  [$clone findITerm A] connect $above
+  [$clone findITerm [[$source getMTerm] getName]] connect $output
+  lassign [inst_xy $original] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  dict set clones $name $output
+  dict set ::tree_clones $clone_name $clone
+  dict set ::touched [$above getName] $above
+  dict set ::touched [$output getName] $output
+  return $output
+}
+
+proc nearest {inst names} {
+  set here [inst_xy $inst]
+  set best ""
+  set best_distance 1e18
+  foreach name $names {
+    set other [[ord::get_db_block] findInst $name]
+    if {$other eq "NULL"} {
+      continue
+    }
+    set d [distance $here [inst_xy $other]]
+    if {$d < $best_distance} {
+      set best $other
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no reference register in the layout for [$inst getName]"
+  }
+  return $best
+}
+
+set tree_clones {}
+foreach name $new_registers {
+  set inst [dict get $new_insts $name]
+  foreach {pin references} [list CLK $eco_tree_references(CLK) RESET_B $eco_tree_references(RESET_B) SCE $eco_tree_references(CLK)] {
+    set reference [nearest $inst [dict get $references $name]]
+    set net [tree_net [[$reference findITerm $pin] getNet]]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name clone} $tree_clones {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$clone findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_xy [$iterm getInst]] ox oy
+      set x [expr {$x + $ox}]
+      set y [expr {$y + $oy}]
+      incr count
+    }
+  }
+  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+  puts $report "tree: $name on [[[$clone findITerm A] getNet] getName], [expr {$count}] loads"
+}
+
+# scan: each new register goes into the core_clk chain that passes nearest,
+# at most two a chain so that the longest chain grows by one. It takes the
+# chain at a register's output. Where buffers lead from there to the next
+# register and serve the chain alone, they follow the new register;
+# otherwise the next register's SCD moves to the new register's output.
+proc output_pin {inst} {
+  set pin [$inst findITerm X]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm Y]
+  }
+  return $pin
+}
+
+proc chain_link {net} {
+  # the pins that carry the chain on from this net: the first one on the
+  # net, the SCD or scan output where it ends, whether the buffers between
+  # serve the chain alone, and whether it ends at the scan output
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      return [list $iterm $iterm 1 0]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+      return [list $bterm $bterm 1 1]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set next [[output_pin [$iterm getInst]] getNet]
+      set found [chain_link $next]
+      if {[lindex $found 0] ne ""} {
+        set alone [expr {[lindex $found 2] && [loads $next] == 1}]
+        return [list $iterm [lindex $found 1] $alone [lindex $found 3]]
+      }
+    }
+  }
+  return [list "" "" 0 0]
+}
+
+proc chain_first {net} {
+  while {1} {
+    lassign [chain_link $net] first end alone port
+    if {$end eq "" || $port} {
+      error "eco: chain input [$net getName] reaches no register"
+    }
+    return [$end getInst]
+  }
+}
+
+set chain_of {}
+set chain_length {}
+set chain_insts {}
+for {set chain 1} {$chain < 20} {incr chain} {
+  set inst [chain_first [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set length 0
+  while {1} {
+    incr length
+    dict set chain_of [$inst getName] $chain
+    lappend chain_insts $inst
+    lassign [chain_link [[$inst findITerm Q] getNet]] first end alone port
+    if {$end eq ""} {
+      error "eco: chain $chain breaks after [$inst getName]"
+    }
+    if {$port} {
+      break
+    }
+    set inst [$end getInst]
+  }
+  dict set chain_length $chain $length
+}
+set longest [tcl::mathfunc::max {*}[dict values $chain_length]]
+puts $report "scan: chains 1 to 19 traced, [tcl::mathfunc::min {*}[dict values $chain_length]] to $longest flops"
+
+set added_to {}
+foreach name $new_registers {
+  set inst [dict get $new_insts $name]
+  set here [inst_xy $inst]
+  set best ""
+  set best_distance 1e18
+  foreach other $chain_insts {
+    set chain [dict get $chain_of [$other getName]]
+    set length [expr {[dict get $chain_length $chain] + ([dict exists $added_to $chain] ? [dict get $added_to $chain] : 0)}]
+    if {$length > $longest} {
+      continue
+    }
+    set q_net [[$other findITerm Q] getNet]
+    if {[loads $q_net] >= $max_loads} {
+      continue
+    }
+    lassign [chain_link $q_net] first end alone port
+    if {$port} {
+      continue
+    }
+    set d [distance $here [inst_xy $other]]
+    if {$d < $best_distance} {
+      set best $other
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain has room for $name"
+  }
+  set chain [dict get $chain_of [$best getName]]
+  dict incr added_to $chain
+  set q_net [[$best findITerm Q] getNet]
+  lassign [chain_link $q_net] first end alone
+  set moved [expr {$alone ? $first : $end}]
+  set old_net [$moved getNet]
+  $moved disconnect
+  $moved connect [[$inst findITerm Q] getNet]
+  [$inst findITerm SCD] connect $q_net
+  dict set chain_of [$inst getName] $chain
+  dict set touched [$q_net getName] $q_net
+  dict set touched [$old_net getName] $old_net
+  lappend chain_insts $inst
+  puts $report "scan: $name into chain $chain after [$best getName], [expr {$best_distance / 1000.0}] um"
+}
+dict for {chain count} $added_to {
+  puts $report "scan: chain $chain [dict get $chain_length $chain] + $count flops"
+}
+
+# repair: only the patch's nets and cells may change
+set free_nets {}
+dict for {name net} $touched {
+  dict set free_nets $name 1
+}
+dict for {name inst} $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set free_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held 0
+foreach net [$block getNets] {
+  if {![dict exists $free_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts $report "repair: [dict size $free_nets] nets free, $held held"
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup_margin 0.2 -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# routing of the patch's nets alone
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
+
+# start cells back to their own status, then fill
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+
+read_extracted_parasitics $::env(RESULTS_DIR)/5_4_eco
+with_output_to_variable setup {report_worst_slack -max -digits 3}
+with_output_to_variable hold {report_worst_slack -min -digits 3}
+puts $report "routed: [string trim $setup], [string trim $hold]"
+close $report
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
