@@ -7,7 +7,7 @@ checks: clock_report scan_shift reset_x eqcheck
 # The flow's extraction of the final layout is nominal. Sign-off times the slow
 # corner at 1.12 times its capacitance and the fast corner at 0.88 times it, so
 # the checks time each corner on a copy scaled the same way.
-FINAL_SPEF := $(if $(filter 6,$(LAYOUT_STAGE)),$(wildcard $(RESULTS)/6_final.spef))
+FINAL_SPEF := $(if $(filter 6,$(LAYOUT_STAGE)),$(wildcard $(FINAL_RESULTS)/6_final.spef))
 CORNER_SPEFS := $(if $(FINAL_SPEF),$(CHECKS)/final_slow.spef $(CHECKS)/final_fast.spef)
 CHECK_ENV = CHECK_LAYOUT=$(LAST_LAYOUT) CHECK_SDC=$(SDC_FILE) CHECK_PLATFORM_DIR=$(PLATFORM_DIR) \
             CHECK_TREE=$(LAYOUT_HAS_TREE)
@@ -67,7 +67,7 @@ reset_x: $(CHECKS)/layout.v $(CHECKS)/sim/cells.v tb/netlist/reset_x_tb.sv tb/ne
 # equivalence of the last netlist and the RTL, with scan held off
 eqcheck: $(CHECKS)/layout.v
 	tools/eqcheck/run.sh $(CHECKS)/eqcheck $< $(DESIGN_NAME) "$(RTL_FILES)" "$(SLOW_LIBS)" \
-	  $(SYNTH_DIR)/stages $(EQCHECK_WALL) $(CHECK_THREADS)
+	  $(ECO_SYNTH_DIR)/stages $(EQCHECK_WALL) $(CHECK_THREADS)
 
 # the tool-neutral name that CI calls
 equivalence: eqcheck

@@ -1,13 +1,13 @@
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 
-# synthesis
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILE)
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) \
+# synthesis: release 1.1's RTL for the flow, the RTL in rtl/ for the ECO
+define synthesis
+	mkdir -p $(1)
+	SYNTH_DIR=$(1) \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_TOP=$(DESIGN_NAME) \
-	SYNTH_RTL="$(abspath $(RTL_FILES))" \
+	SYNTH_RTL="$(abspath $(2))" \
 	SYNTH_SDC=$(SDC_FILE) \
 	SYNTH_CELL_LIB=$(CELL_SLOW_LIB) \
 	SYNTH_MACRO_LIBS="$(ADDITIONAL_SLOW_LIBS)" \
@@ -15,7 +15,14 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILE)
 	SYNTH_CELL_LEF=$(CELL_LEF_FILE) \
 	SYNTH_MACRO_LEFS="$(ADDITIONAL_LEFS)" \
 	SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
-	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; false)
+	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
+endef
+
+$(SYNTH_NETLIST): tools/synth.tcl $(FLOW_RTL_DEP) $(SDC_FILE)
+	$(call synthesis,$(SYNTH_DIR),$(FLOW_RTL_FILES))
+
+$(ECO_SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILE)
+	$(call synthesis,$(ECO_SYNTH_DIR),$(RTL_FILES))
 
 # the flow places and routes with laypnr, from the netlist above
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)

@@ -1,7 +1,7 @@
 VIEWS ?= $(CURDIR)/build/views
 VIEW_THREADS ?= 4
 VIEW_RUN = $(LAYPNR) -no_splash -threads $(VIEW_THREADS) -exit
-VIEW_LAYOUT = $(RESULTS)/6_final.odb
+VIEW_LAYOUT = $(FINAL_RESULTS)/6_final.odb
 VIEW_STEM = $(VIEWS)/$(DESIGN_NAME)
 VIEW_FILES = $(addprefix $(VIEW_STEM),.lef .v _slow.sdc _fast.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 
@@ -13,15 +13,15 @@ views: $(VIEW_FILES)
 # The views follow the routed database's name and time, not its rule, so that
 # they never start a run of the flow.
 $(VIEWS)/final_layout.id: final_layout_changes
-	@for file in $(VIEW_LAYOUT) $(RESULTS)/6_final.spef; do test -s $$file || { echo "views: no $$file"; exit 1; }; done
+	@for file in $(VIEW_LAYOUT) $(FINAL_RESULTS)/6_final.spef; do test -s $$file || { echo "views: no $$file"; exit 1; }; done
 	@mkdir -p $(VIEWS)
-	@stat -c '%n %Y' $(VIEW_LAYOUT) $(RESULTS)/6_final.spef > $@.new
+	@stat -c '%n %Y' $(VIEW_LAYOUT) $(FINAL_RESULTS)/6_final.spef > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Sign-off times the slow corner at 1.12 times the extracted capacitance and
 # the fast corner at 0.88 times it, so the top gets the same scaled copies.
 $(VIEW_STEM)_slow.spef $(VIEW_STEM)_fast.spef &: $(VIEWS)/final_layout.id flow/scale_spef.py
-	python3 flow/scale_spef.py $(RESULTS)/6_final.spef --corner 1.12 $(VIEW_STEM)_slow.spef --corner 0.88 $(VIEW_STEM)_fast.spef \
+	python3 flow/scale_spef.py $(FINAL_RESULTS)/6_final.spef --corner 1.12 $(VIEW_STEM)_slow.spef --corner 0.88 $(VIEW_STEM)_fast.spef \
 	  || (rm -f $(VIEW_STEM)_slow.spef $(VIEW_STEM)_fast.spef; false)
 
 # abstract and netlist
@@ -71,13 +71,13 @@ views_check: $(READBACK_FILES)
 
 $(READBACK)/layout.txt: $(VIEWS)/final_layout.id $(VIEW_STEM).lef scripts/views_readback_layout.py
 	@mkdir -p $(READBACK)
-	python3 scripts/views_readback_layout.py --lef $(VIEW_STEM).lef --def $(RESULTS)/6_final.def --gds $(RESULTS)/6_final.gds \
+	python3 scripts/views_readback_layout.py --lef $(VIEW_STEM).lef --def $(FINAL_RESULTS)/6_final.def --gds $(FINAL_RESULTS)/6_final.gds \
 	  --tech-lef $(TECH_LEF_FILE) --layer-map $(PLATFORM_DIR)/sg13g2.map > $@.tmp 2>&1 || (cat $@.tmp; false)
 	@mv $@.tmp $@
 
 $(READBACK)/netlist.txt: $(VIEWS)/final_layout.id $(VIEW_STEM).v scripts/views_readback_netlist.py
 	@mkdir -p $(READBACK)
-	python3 scripts/views_readback_netlist.py --netlist $(VIEW_STEM).v --def $(RESULTS)/6_final.def \
+	python3 scripts/views_readback_netlist.py --netlist $(VIEW_STEM).v --def $(FINAL_RESULTS)/6_final.def \
 	  --fill $(FILL_CELLS) > $@.tmp 2>&1 || (cat $@.tmp; false)
 	@mv $@.tmp $@
 
@@ -120,3 +120,19 @@ $(READBACK)/timing.txt: $(foreach corner,slow fast,$(addprefix $(READBACK)/,mode
 	  $(foreach corner,slow fast,--constraints $(corner) $(READBACK)/handoff_$(corner).csv $(READBACK)/project_$(corner).csv) \
 	  --sdc $(VIEW_STEM)_slow.sdc $(VIEW_STEM)_fast.sdc --judged slow fast --left-out '*_rst_n:hold' --tolerance 0.005 > $@.tmp 2>&1 || (cat $@.tmp; false)
 	@mv $@.tmp $@
+
+# Release 1.1's abstract, written the same way from the ECO's start layout:
+# the functional ECO keeps the outline and every pin, so the two must match.
+$(VIEWS)/release_1_1/$(DESIGN_NAME).lef: $(RESULTS)/6_final.odb tools/views/write_views.tcl
+	@mkdir -p $(VIEWS)/release_1_1
+	VIEW_LAYOUT=$< VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_OUT=$(VIEWS)/release_1_1/$(DESIGN_NAME) \
+	  $(VIEW_RUN) tools/views/write_views.tcl > $(VIEWS)/release_1_1/views.log 2>&1 \
+	  || (rm -f $@; tail -20 $(VIEWS)/release_1_1/views.log; false)
+
+.PHONY: lef_compare
+lef_compare: $(VIEW_STEM).lef $(VIEWS)/release_1_1/$(DESIGN_NAME).lef
+	@if cmp -s $^; then \
+	  echo "LEF COMPARE PASS: $(notdir $(VIEW_STEM)).lef equals release 1.1's, $$(wc -l < $<) lines"; \
+	else \
+	  diff $^ | head -40; echo "LEF COMPARE FAIL: the abstract differs from release 1.1's"; false; \
+	fi
