@@ -70,6 +70,7 @@
       "+test=fifo_drop",
       "+test=warmup_tail",
       "+test=registers",
+      "+test=slot_slips",
       "+test=resets",
       "+test=backpressure +seed=1"
     ]

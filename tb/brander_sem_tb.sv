@@ -14,8 +14,9 @@ module brander_sem_tb;
   localparam logic [11:0] DUPLICATE_HITS = 12'h011;
   localparam logic [11:0] WINDOWS = 12'h012;
   localparam logic [11:0] WINDOWS_DROPPED = 12'h013;
+  localparam logic [11:0] SLOT_SLIPS = 12'h014;
 
-  localparam logic [31:0] ID_VALUE = 32'h4253_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4253_0002;
   localparam logic [31:0] SHAPE_DEFAULT = 32'h0010_0810;
   localparam logic [31:0] THRESHOLD_DEFAULT = 32'h0003_FFFF;
   localparam logic [31:0] WINDOW_DEFAULT = 32'd64;
@@ -42,7 +43,7 @@ module brander_sem_tb;
   localparam int ACK_TIMEOUT_CYCLES = 200;
   localparam int DRAIN_TIMEOUT_CYCLES = 6000;
 
-  typedef enum int {STREAM_NONE, STREAM_IN_ORDER, STREAM_COLLECT} stream_mode_t;
+  typedef enum int {STREAM_NONE, STREAM_IN_ORDER, STREAM_COLLECT, STREAM_STORE} stream_mode_t;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
 
   logic core_clk = 1'b0;
@@ -260,9 +261,21 @@ module brander_sem_tb;
     end
   endfunction
 
+  // slots driven from slot_script_edge on in place of the count, which then goes on from the last of them
+  int slot_script [$];
+  longint slot_script_edge = -1;
+
+  function automatic int slot_at(input longint edge_number);
+    return int'((edge_number - slot_origin) % 16);
+  endfunction
+
   function automatic void drive_sample_bus(input longint edge_number);
     int slot;
     slot = (slot_origin < 0 || edge_number < slot_origin) ? 0 : int'((edge_number - slot_origin) % 16);
+    if (slot_script.size() > 0 && slot_script_edge >= 0 && edge_number >= slot_script_edge) begin
+      slot = slot_script.pop_front();
+      slot_origin = edge_number - slot;
+    end
     time_sync = (sync_edge >= 0 && edge_number == sync_edge);
     if (traffic_on && sync_edge >= 0 && edge_number >= sync_edge && slot == 0)
       apply_stimulus((edge_number - sync_edge) / 16);
@@ -389,6 +402,7 @@ module brander_sem_tb;
         if (word[63])
           measure_latency(word, edge_number);
       end
+      STREAM_STORE: ;
       default: fail($sformatf("unexpected word %016h while no record may leave", word));
     endcase
     previous_transfer_edge = edge_number;
@@ -705,25 +719,32 @@ module brander_sem_tb;
     logic [31:0] dropped;
     logic [31:0] fifo_drops;
     logic [31:0] duplicates;
+    logic [31:0] slips;
     read_register(WINDOWS, accepted);
     read_register(WINDOWS_DROPPED, dropped);
     read_register(FIFO_DROPS, fifo_drops);
     read_register(DUPLICATE_HITS, duplicates);
+    read_register(SLOT_SLIPS, slips);
     if (accepted != accepted_windows)
       fail($sformatf("WINDOWS reads %0d against %0d accepted windows", accepted, accepted_windows));
     if (exact_drops ? dropped != dropped_windows : dropped < dropped_windows)
       fail($sformatf("WINDOWS_DROPPED reads %0d against %0d dropped windows", dropped, dropped_windows));
     if (fifo_drops + duplicates < lost_flags)
       fail($sformatf("FIFO_DROPS %0d and DUPLICATE_HITS %0d, but %0d headers flag lost hits", fifo_drops, duplicates, lost_flags));
-    $display("counters: %0d windows, %0d dropped, %0d FIFO drops, %0d duplicate hits", accepted, dropped, fifo_drops, duplicates);
+    if (slips != 0)
+      fail($sformatf("SLOT_SLIPS reads %0d, but sample_slot counted without a break", slips));
+    $display("counters: %0d windows, %0d dropped, %0d FIFO drops, %0d duplicate hits, %0d slot slips",
+             accepted, dropped, fifo_drops, duplicates, slips);
     write_register(FIFO_DROPS, 32'hFFFF_FFFF);
     write_register(DUPLICATE_HITS, 32'hFFFF_FFFF);
     write_register(WINDOWS, 32'hFFFF_FFFF);
     write_register(WINDOWS_DROPPED, 32'hFFFF_FFFF);
+    write_register(SLOT_SLIPS, 32'hFFFF_FFFF);
     expect_register(FIFO_DROPS, 32'h0, "FIFO_DROPS after a write");
     expect_register(DUPLICATE_HITS, 32'h0, "DUPLICATE_HITS after a write");
     expect_register(WINDOWS, 32'h0, "WINDOWS after a write");
     expect_register(WINDOWS_DROPPED, 32'h0, "WINDOWS_DROPPED after a write");
+    expect_register(SLOT_SLIPS, 32'h0, "SLOT_SLIPS after a write");
   endtask
 
   function automatic void report_latency();
@@ -954,6 +975,7 @@ module brander_sem_tb;
     expect_register(DUPLICATE_HITS, 32'h0, "reset value");
     expect_register(WINDOWS, 32'h0, "reset value");
     expect_register(WINDOWS_DROPPED, 32'h0, "reset value");
+    expect_register(SLOT_SLIPS, 32'h0, "reset value");
     for (int lane = 0; lane < 8; lane++) begin
       expect_register(shape_address(lane), SHAPE_DEFAULT, "reset value");
       expect_register(pole_zero_address(lane), 32'h0, "reset value");
@@ -965,7 +987,7 @@ module brander_sem_tb;
     // read-only and unmapped addresses
     write_register(ID, 32'hFFFF_FFFF);
     expect_register(ID, ID_VALUE, "ID after a write");
-    unmapped = '{12'h007, 12'h00F, 12'h014, 12'h0FF, 12'h103, 12'h10F, 12'h1E3, 12'h200,
+    unmapped = '{12'h007, 12'h00F, 12'h015, 12'h0FF, 12'h103, 12'h10F, 12'h1E3, 12'h200,
                  12'h202, 12'h403, 12'h7FF, 12'h900, 12'hA02, 12'hFFF};
     foreach (unmapped[index])
       write_register(unmapped[index], 32'hFFFF_FFFF);
@@ -1095,8 +1117,10 @@ module brander_sem_tb;
     // status counters clear on a write
     write_register(FIFO_DROPS, 32'h1234_5678);
     write_register(WINDOWS_DROPPED, 32'hFFFF_FFFF);
+    write_register(SLOT_SLIPS, 32'h8000_0001);
     expect_register(FIFO_DROPS, 32'h0, "FIFO_DROPS after a write");
     expect_register(WINDOWS_DROPPED, 32'h0, "WINDOWS_DROPPED after a write");
+    expect_register(SLOT_SLIPS, 32'h0, "SLOT_SLIPS after a write");
   endtask
 
   function automatic logic [31:0] cal_pattern(input int bank, input int channel);
@@ -1579,6 +1603,232 @@ module brander_sem_tb;
     backpressure_pass();
   endtask
 
+  // slot check
+  task automatic schedule_slots(input longint first_edge, input int slots [$]);
+    if (first_edge < core_edge + 2)
+      fail($sformatf("slots for edge %0d scheduled at edge %0d, too late to drive", first_edge, core_edge));
+    slot_script = slots;
+    slot_script_edge = first_edge;
+  endtask
+
+  // drives the given slots after a given one, and the count then goes on from the last of them
+  task automatic slots_after(input int previous, input int slots [$], input int expected, input string what);
+    longint first;
+    first = core_edge + 4;
+    while (slot_at(first - 1) != previous)
+      first++;
+    schedule_slots(first, slots);
+    wait_until_edge(first + slots.size() + 4);
+    expect_register(SLOT_SLIPS, 32'(expected), what);
+  endtask
+
+  function automatic real phase_distance(input real first, input real second);
+    real difference;
+    difference = first - second;
+    difference -= core_period_ns * $floor(difference / core_period_ns);
+    return (difference > core_period_ns / 2.0) ? core_period_ns - difference : difference;
+  endfunction
+
+  task automatic wait_cfg_phase(input real phase);
+    for (int tries = 0; tries < 100; tries++) begin
+      @(posedge cfg_clk);
+      if (phase_distance($realtime - core_edge_time, phase) < 0.25)
+        return;
+    end
+    fail($sformatf("no cfg_clk edge falls %0.1f ns after a core_clk edge", phase));
+  endtask
+
+  // a SLOT_SLIPS write raised two cfg_clk cycles after an edge at the given phase, with one slip
+  // (a jump of 1 to 15 slots) at an offset from the first core_clk edge after the request
+  task automatic slip_write_trial(input real phase, input bit slip, input int offset, input int jump,
+                                  output longint acknowledge_offset, output logic [31:0] count);
+    realtime request_time;
+    longint request_edge;
+    logic [31:0] unused;
+    bit completed;
+    wait_cfg_phase(phase);
+    request_time = $realtime + 2.0 * CFG_PERIOD_NS + CFG_DRIVE_NS;
+    request_edge = core_edge + longint'($floor((request_time - core_edge_time) / core_period_ns)) + 1;
+    if (slip)
+      schedule_slots(request_edge + offset, '{(slot_at(request_edge + offset) + jump) % 16});
+    #(request_time - $realtime);
+    reg_access(1'b1, SLOT_SLIPS, 32'hFFFF_FFFF, 1'b1, 1'b0, unused, completed);
+    if (!completed)
+      fail($sformatf("SLOT_SLIPS write with a slip at offset %0d was not acknowledged", offset));
+    acknowledge_offset = longint'($floor((ack_rise_time - edge_time(request_edge)) / core_period_ns));
+    wait_until_edge(request_edge + offset + 4);
+    read_register(SLOT_SLIPS, count);
+  endtask
+
+  // The edge at which a write takes effect is not fixed at the ports, so a single slip is
+  // swept over it. Each sweep keeps one phase of the request against core_clk.
+  task automatic sweep_slip_over_write();
+    real phase;
+    real phase_step;
+    longint acknowledged;
+    longint acknowledge_offset;
+    logic [31:0] count;
+    int counts [$];
+    int first_counted;
+    int changes;
+    @(posedge cfg_clk);
+    phase = $realtime - core_edge_time;
+    phase_step = CFG_PERIOD_NS - core_period_ns * $floor(CFG_PERIOD_NS / core_period_ns);
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      slip_write_trial(phase + sweep * phase_step, 1'b0, 0, 0, acknowledged, count);
+      if (count != 0)
+        fail($sformatf("sweep %0d: SLOT_SLIPS reads %0d after a write with no slip", sweep, count));
+      counts.delete();
+      for (int offset = -6; offset <= acknowledged + 6; offset++) begin
+        slip_write_trial(phase + sweep * phase_step, 1'b1, offset, 1 + (offset + 6) % 15, acknowledge_offset, count);
+        if (acknowledge_offset != acknowledged)
+          fail($sformatf("sweep %0d: acknowledge %0d edges after the request, %0d in the first trial",
+                         sweep, acknowledge_offset, acknowledged));
+        if (count > 1)
+          fail($sformatf("sweep %0d: SLOT_SLIPS reads %0d after one slip at offset %0d and a write", sweep, count, offset));
+        if (offset < 0 && count != 0)
+          fail($sformatf("sweep %0d: a slip %0d edges before the request survived the write", sweep, -offset));
+        if (offset > acknowledged && count != 1)
+          fail($sformatf("sweep %0d: a slip %0d edges after the request, past the acknowledge, was lost", sweep, offset));
+        counts.push_back(int'(count));
+      end
+      changes = 0;
+      first_counted = 0;
+      for (int index = 1; index < counts.size(); index++)
+        if (counts[index] != counts[index - 1]) begin
+          changes++;
+          first_counted = index - 6;
+        end
+      if (changes != 1)
+        fail($sformatf("sweep %0d: the count changes %0d times over the offsets, not once", sweep, changes));
+      $display("slip sweep %0d: slips from edge %0d after the request on are counted, the acknowledge rises after edge %0d",
+               sweep, first_counted, acknowledged);
+    end
+  endtask
+
+  // Edge r is the last before the release, so the first sample is taken at edge r + 2. The slots
+  // given start at edge r - 2, inside the reset.
+  task automatic core_reset_with_slots(input int slots [$], output longint released_after);
+    @(negedge core_clk);
+    schedule_slots(core_edge + 6 - 2, slots);
+    core_rst_n = 1'b0;
+    core_reset_fall_time = $realtime;
+    repeat (6)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_after = core_edge;
+  endtask
+
+  task automatic check_slips_after_reset(input int expected, input string what);
+    logic [31:0] value;
+    bit completed;
+    #(0.5);
+    reg_access(1'b0, SLOT_SLIPS, 32'h0, 1'b1, 1'b0, value, completed);
+    if (!completed || (value !== 32'h0 && value !== 32'(expected)))
+      fail($sformatf("%s: SLOT_SLIPS read right after the core reset returned %08h", what, value));
+    wait_periods(12);
+    expect_register(SLOT_SLIPS, 32'(expected), what);
+  endtask
+
+  task automatic run_slot_resets();
+    longint released_after;
+
+    // a sequence that starts at slot 7 after a backwards run and a 3 at edge r + 1
+    core_reset_with_slots('{12, 11, 10, 3, 7}, released_after);
+    check_slips_after_reset(0, "sequence starting at slot 7 after a core reset");
+    if (slot_at(released_after + 2) != 7)
+      fail($sformatf("slot %0d at the first sample after the core reset, not 7", slot_at(released_after + 2)));
+
+    // broken up to the reset, whole after it
+    slots_after(9, '{8, 7, 6}, 3, "backwards run before a core reset");
+    core_reset_with_slots('{4, 4, 4, 4, 12}, released_after);
+    check_slips_after_reset(0, "repeated slot up to the first sample after a core reset");
+
+    // the second sample is compared with the first
+    core_reset_with_slots('{4, 4, 4, 5, 12, 2}, released_after);
+    check_slips_after_reset(1, "slip at the second sample after a core reset");
+  endtask
+
+  // records whose windows closed before the first slip must match in full
+  task automatic run_slip_in_traffic(input string name);
+    longint slip_edge;
+    int kept_records;
+    int kept_words;
+    load_case(name);
+    pulse_core_reset(10.0 * core_period_ns);
+    wait_core_cycles(4);
+    configure_case();
+    settle_after_configuration();
+    restart_stream(STREAM_STORE);
+    start_traffic();
+    slip_edge = sync_edge + 16 * (stimulus_end_period * 3 / 4) + 7;
+    kept_records = 0;
+    while (kept_records < expected_records && sync_edge + record_stamp(kept_records) + window_length <= slip_edge)
+      kept_records++;
+    if (kept_records == 0 || kept_records == expected_records)
+      fail($sformatf("case %s: %0d of %0d windows close before the slip", name, kept_records, expected_records));
+    kept_words = (kept_records < expected_records) ? expected_record_start[kept_records] : expected_count;
+
+    wait_until_edge(sync_edge + 16 * (stimulus_end_period / 2));
+    expect_register(SLOT_SLIPS, 32'h0, "traffic before the slip");
+    schedule_slots(slip_edge, '{(slot_at(slip_edge) + 6) % 16});
+    wait_for_words(kept_words);
+    if (received_count < kept_words)
+      fail($sformatf("%0d words received, but the %0d records closed before the slip have %0d", received_count, kept_records,
+                     kept_words));
+    for (int word = 0; word < kept_words && word < received_count; word++)
+      if (received_word[word] !== expected_word[word])
+        fail($sformatf("word %0d, before the slip: expected %016h, received %016h", word, expected_word[word],
+                       received_word[word]));
+    wait_core_cycles(200);
+    expect_register(SLOT_SLIPS, 32'h1, "one slip late in the traffic");
+    $display("slip at period %0d: %0d of %0d records closed before it and were compared, %0d words",
+             (slip_edge - sync_edge) / 16, kept_records, expected_records, kept_words);
+  endtask
+
+  task automatic run_slot_slips();
+    logic [31:0] value;
+    bit completed;
+    arm_watchdog(2.0e6);
+    wait_periods(4);
+    expect_register(SLOT_SLIPS, 32'h0, "slot counted from the power-on reset");
+
+    // single slips, among them a jump over the wrap
+    slots_after(5, '{11}, 1, "jump from slot 5 to 11");
+    slots_after(15, '{1}, 2, "jump from slot 15 to 1");
+    write_register(SLOT_SLIPS, 32'h0);
+
+    // repeated slots
+    slots_after(7, '{7, 7, 7}, 3, "slot 7 repeated three times");
+    slots_after(15, '{15}, 4, "slot 15 repeated");
+    write_register(SLOT_SLIPS, 32'h0);
+
+    // backwards, across the wrap
+    slots_after(10, '{9, 8, 7, 6, 5}, 5, "slots 9 down to 5");
+    slots_after(2, '{1, 0, 15, 14}, 9, "slots 1 down to 14");
+    write_register(SLOT_SLIPS, 32'h0);
+
+    // several in a row, with runs that count correctly between them
+    slots_after(0, '{0, 2, 3, 3, 2, 8, 9, 15, 0, 1, 1, 6}, 8, "twelve slots with eight slips");
+
+    // a write clears the counter, which goes on counting
+    write_register(SLOT_SLIPS, 32'h0000_0005);
+    expect_register(SLOT_SLIPS, 32'h0, "SLOT_SLIPS after a write");
+    slots_after(3, '{8}, 1, "slip after a write");
+
+    // a port reset leaves the counter
+    align_to_cfg_clk();
+    pulse_cfg_reset(30.0);
+    #(0.5);
+    reg_access(1'b0, SLOT_SLIPS, 32'h0, 1'b1, 1'b0, value, completed);
+    if (!completed || value !== 32'h1)
+      fail($sformatf("SLOT_SLIPS read right after a port reset returned %08h, expected 00000001", value));
+
+    sweep_slip_over_write();
+    run_slot_resets();
+    run_slip_in_traffic("workload");
+  endtask
+
   initial begin
     #(0.01);
     for (int channel = 0; channel < 128; channel++) begin
@@ -1597,6 +1847,7 @@ module brander_sem_tb;
       end
       "range", "clusters", "clamp", "window_max", "fifo_drop", "warmup_tail": run_vector_case(test_name, 1'b0);
       "registers": run_registers();
+      "slot_slips": run_slot_slips();
       "resets": begin
         run_access_resets();
         run_traffic_resets((case_name == "") ? "latency" : case_name);
