@@ -211,10 +211,15 @@ $(WORK_HOME)/layout_eco.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_REPORTS)/layout_picture.log
 
-# CI: the flow through detailed routing, held to the router's markers and the
-# slack that signoff/pending lists
-ci: $(REPORTS)/5_route_summary.txt flow/check_route.py
-	python3 flow/check_route.py --summary $< --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending
+$(ECO_REPORTS)/5_route_summary.txt: $(ECO_RESULTS)/5_route.odb flow/report_timing.tcl
+	$(STAGE_REPORT) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=5_route_timing STAGE=5_route PARASITICS=extraction
+	cat $@
+
+# CI: the flow through detailed routing and the ECO, each held to the
+# router's markers and the slack that signoff/pending lists
+ci: $(REPORTS)/5_route_summary.txt $(ECO_REPORTS)/5_route_summary.txt flow/check_route.py
+	python3 flow/check_route.py --summary $(REPORTS)/5_route_summary.txt --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending
+	python3 flow/check_route.py --summary $(ECO_REPORTS)/5_route_summary.txt --drc $(ECO_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $< --out build/signoff/early

@@ -6,7 +6,6 @@ source $::env(ECO_PATCH)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set report [open $::env(REPORTS_DIR)/5_4_eco.txt w]
-set max_loads 8
 set scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -54,6 +53,14 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+proc output_pin {inst} {
+  set pin [$inst findITerm X]
+  if {$pin eq "NULL"} {
+    set pin [$inst findITerm Y]
+  }
+  return $pin
+}
+
 # start: fill out, every start cell locked where it stands
 remove_fillers
 set start_status {}
@@ -82,7 +89,18 @@ proc patch_net {ref} {
       }
     }
     port {
+      # after the port's input buffer, as the ports' rule asks
       set net [[$block findBTerm $name] getNet]
+      set buffers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend buffers [$iterm getInst]
+        }
+      }
+      if {[llength $buffers] != 1 || ![regexp {^sg13g2_(buf|dlygate)} [[[lindex $buffers 0] getMaster] getName]]} {
+        error "eco: port $name has no single input buffer"
+      }
+      set net [[output_pin [lindex $buffers 0]] getNet]
     }
     pin {
       set net [[[find_inst $name] findITerm $pin] getNet]
@@ -159,60 +177,270 @@ proc neighbours {inst} {
   return $result
 }
 
-set places {}
-for {set round 0} {$round < 30} {incr round} {
-  dict for {name inst} $new_insts {
-    set x 0
-    set y 0
-    set weight 0
-    foreach other [neighbours $inst] {
-      set other_name [string map {\\ {}} [$other getName]]
-      if {[dict exists $new_insts $other_name]} {
-        if {![dict exists $places $other_name]} {
-          continue
-        }
-        lassign [dict get $places $other_name] ox oy
-        set w 1
-      } else {
-        lassign [inst_xy $other] ox oy
-        set w 2
-      }
-      set x [expr {$x + $w * $ox}]
-      set y [expr {$y + $w * $oy}]
-      incr weight $w
-    }
-    if {$weight} {
-      dict set places $name [list [expr {$x / $weight}] [expr {$y / $weight}]]
-    }
+# Registers need gaps of 16.8 um, which lie about one in 1,000 um2 round the
+# register bridge, so legalizing them one by one scatters them over 300 um
+# and stretches the counter's carry chain. Each unit's new registers are put
+# into the free gaps round one centre instead, chosen near their first places
+# where enough wide gaps lie close together; the cone cells follow them, and
+# detailed placement legalizes the rest with every start cell locked.
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
   }
 }
-dict for {name inst} $new_insts {
-  if {![dict exists $places $name]} {
-    error "eco: $name shares no net with a placed cell"
+
+proc row_gaps {} {
+  # free stretches of every row, as {x1 x2 y}
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [list [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax]]
   }
-  lassign [dict get $places $name] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set gaps {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set spans {}
+    foreach key [dict keys $taken] {
+      lassign $key ty1 ty2
+      if {$ty1 < $y2 && $ty2 > $y1} {
+        lappend spans {*}[dict get $taken $key]
+      }
+    }
+    foreach b $blocks {
+      lassign $b bx1 by1 bx2 by2
+      if {$by1 < $y2 && $by2 > $y1} {
+        lappend spans [list $bx1 $bx2]
+      }
+    }
+    set orient [$row getOrient]
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span sx1 sx2
+      if {$sx1 > $x} {
+        lappend gaps [list $x $sx1 $y1 $orient]
+      }
+      set x [expr {max($x, $sx2)}]
+    }
+    if {$x < [$box xMax]} {
+      lappend gaps [list $x [$box xMax] $y1 $orient]
+    }
+  }
+  return $gaps
+}
+
+proc slots_of {gaps width} {
+  # places for cells of one width, packed from the left of each gap
+  set slots {}
+  foreach gap $gaps {
+    lassign $gap x1 x2 y orient
+    for {set x $x1} {$x + $width <= $x2} {set x [expr {$x + $width}]} {
+      lappend slots [list $x $y $orient]
+    }
+  }
+  return $slots
+}
+
+proc nearest_slots {slots x y count} {
+  set ranked {}
+  foreach slot $slots {
+    lappend ranked [list [expr {abs([lindex $slot 0] - $x) + abs([lindex $slot 1] - $y)}] {*}$slot]
+  }
+  lrange [lsort -integer -index 0 $ranked] 0 [expr {$count - 1}]
+}
+
+proc place_by_neighbours {rounds} {
+  global new_insts
+  set places {}
+  dict for {name inst} $new_insts {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+      dict set places $name [inst_xy $inst]
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    dict for {name inst} $new_insts {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        continue
+      }
+      set x 0
+      set y 0
+      set weight 0
+      foreach other [neighbours $inst] {
+        set other_name [string map {\\ {}} [$other getName]]
+        if {[dict exists $new_insts $other_name]} {
+          if {![dict exists $places $other_name]} {
+            continue
+          }
+          lassign [dict get $places $other_name] ox oy
+          set w 1
+        } else {
+          lassign [inst_xy $other] ox oy
+          set w 2
+        }
+        set x [expr {$x + $w * $ox}]
+        set y [expr {$y + $w * $oy}]
+        incr weight $w
+      }
+      if {$weight} {
+        dict set places $name [list [expr {$x / $weight}] [expr {$y / $weight}]]
+      }
+    }
+  }
+  dict for {name inst} $new_insts {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      continue
+    }
+    if {![dict exists $places $name]} {
+      error "eco: $name shares no net with a placed cell"
+    }
+    lassign [dict get $places $name] x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+place_by_neighbours 30
+dict for {name inst} $new_insts {
+  lassign [inst_xy $inst] x y
   puts $report "first place: $name [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
 }
 
-# clock, reset and scan enable from the existing trees: a new register joins
-# the net of the nearest register that shares its tree while that net has
-# fewer than eight loads, the kit's fanout limit; otherwise the net's driver
-# is cloned beside the new register, on the net above it
-set clones {}
+set units {}
+foreach name $new_registers {
+  dict lappend units [lindex [split $name .] 0] $name
+}
+set gaps [row_gaps]
+dict for {unit names} $units {
+  set width [[[dict get $new_insts [lindex $names 0]] getMaster] getWidth]
+  set cx 0
+  set cy 0
+  foreach name $names {
+    lassign [inst_xy [dict get $new_insts $name]] x y
+    set cx [expr {$cx + $x / [llength $names]}]
+    set cy [expr {$cy + $y / [llength $names]}]
+  }
+  set window {}
+  foreach gap $gaps {
+    lassign $gap x1 x2 y orient
+    if {$x2 - $x1 >= $width && abs($y - $cy) < 400000 && $x2 > $cx - 400000 && $x1 < $cx + 400000} {
+      lappend window $gap
+    }
+  }
+  set slots [slots_of $window $width]
+  if {[llength $slots] < [llength $names]} {
+    error "eco: no room for the new registers of $unit"
+  }
+
+  # the centre that costs least: its registers' distances to it, and the
+  # whole group's distance from the first places
+  set best ""
+  for {set dx -300000} {$dx <= 300000} {incr dx 40000} {
+    for {set dy -300000} {$dy <= 300000} {incr dy 40000} {
+      set x [expr {$cx + $dx}]
+      set y [expr {$cy + $dy}]
+      set cost [expr {[llength $names] * (abs($dx) + abs($dy))}]
+      foreach slot [nearest_slots $slots $x $y [llength $names]] {
+        set cost [expr {$cost + [lindex $slot 0]}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $y]
+      }
+    }
+  }
+  lassign $best cost x y
+  set chosen [nearest_slots $slots $x $y [llength $names]]
+
+  # bits in order along the slots, sorted by row and then by x, so that the
+  # carry chain runs between neighbours
+  set chosen [lsort -integer -index 2 [lsort -integer -index 1 $chosen]]
+  set ordered [lsort -dictionary $names]
+  foreach name $ordered slot $chosen {
+    set inst [dict get $new_insts $name]
+    $inst setOrient [lindex $slot 3]
+    $inst setLocation [lindex $slot 1] [lindex $slot 2]
+    $inst setPlacementStatus LOCKED
+  }
+  puts $report "placement: [llength $names] registers of $unit round ([expr {$x / 1000.0}], [expr {$y / 1000.0}]), [expr {abs($x - $cx) / 1000.0 + abs($y - $cy) / 1000.0}] um from their first places"
+}
+place_by_neighbours 30
+detailed_placement
+foreach name $new_registers {
+  [dict get $new_insts $name] setPlacementStatus PLACED
+}
+set spread 0
+foreach name $new_registers {
+  set inst [dict get $new_insts $name]
+  foreach other [neighbours $inst] {
+    set spread [expr {max($spread, [distance [inst_xy $inst] [inst_xy $other]])}]
+  }
+}
+puts $report "placement: longest register connection of the patch [expr {$spread / 1000.0}] um"
+
+# clock, reset and scan enable from the existing trees: a group of new
+# registers joins the net of the nearest register that shares its tree while
+# that net has room for the group under the kit's fanout limit of eight;
+# otherwise the net's driver is copied beside the group, on the net above it
+set max_loads 8
+
 proc tree_net {net} {
-  global block clones max_loads
+  global max_loads
   if {[loads $net] < $max_loads} {
     return $net
   }
-  set name [$net getName]
-  if {[dict exists $clones $name]} {
-    set clone [dict get $clones $name]
-    if {[loads $clone] < $max_loads} {
-      return $clone
+  copy_driver $net
+}
+
+# A clock tree net at the same level of the same clock, nearest to a point,
+# with room for a load: the copy of a leaf buffer hangs there, at the
+# latency of its siblings, rather than one level down. Other trees (reset,
+# scan enable) and full levels go up instead.
+proc tree_sibling {net point} {
+  global block max_loads
+  if {![regexp {^clknet_(\d+)_\d+_+(?:f_|0_)?(.*)$} [$net getName] -> level clock]} {
+    return ""
+  }
+  set best ""
+  set best_distance 1e18
+  foreach other [$block getNets] {
+    if {![regexp {^clknet_(\d+)_\d+_+(?:f_|0_)?(.*)$} [$other getName] -> other_level other_clock]} {
+      continue
+    }
+    if {$other_level != $level || $other_clock ne $clock || [loads $other] >= $max_loads} {
+      continue
+    }
+    set source [driver $other]
+    if {$source eq "NULL"} {
+      continue
+    }
+    set d [distance $point [inst_xy [$source getInst]]]
+    if {$d < $best_distance} {
+      set best $other
+      set best_distance $d
     }
   }
+  return $best
+}
+
+proc copy_driver {net} {
+  global block max_loads
+  set name [$net getName]
   set source [driver $net]
   if {$source eq "NULL"} {
     error "eco: tree net $name has no driver"
@@ -220,9 +448,15 @@ proc tree_net {net} {
   set original [$source getInst]
   set master [[$original getMaster] getName]
   if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
-    error "eco: tree net $name is driven by a $master, which is not cloned"
+    error "eco: tree net $name is driven by a $master, which is not copied"
   }
-  set above [tree_net [[$original findITerm A] getNet]]
+  set above [[$original findITerm A] getNet]
+  if {[loads $above] >= $max_loads} {
+    set above [tree_sibling $above [inst_xy $original]]
+    if {$above eq ""} {
+      set above [tree_net [[$original findITerm A] getNet]]
+    }
+  }
   set clone_name "[$original getName]_eco"
   set suffix 0
   while {[$block findInst $clone_name] ne "NULL"} {
@@ -236,7 +470,6 @@ proc tree_net {net} {
   lassign [inst_xy $original] x y
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
-  dict set clones $name $output
   dict set ::tree_clones $clone_name $clone
   dict set ::touched [$above getName] $above
   dict set ::touched [$output getName] $output
@@ -244,7 +477,10 @@ proc tree_net {net} {
 }
 
 proc nearest {inst names} {
-  set here [inst_xy $inst]
+  nearest_to [inst_xy $inst] $names
+}
+
+proc nearest_to {here names} {
   set best ""
   set best_distance 1e18
   foreach name $names {
@@ -259,26 +495,63 @@ proc nearest {inst names} {
     }
   }
   if {$best eq ""} {
-    error "eco: no reference register in the layout for [$inst getName]"
+    error "eco: no reference register in the layout near $here"
   }
   return $best
 }
 
-set tree_clones {}
-foreach name $new_registers {
-  set inst [dict get $new_insts $name]
-  foreach {pin references} [list CLK $eco_tree_references(CLK) RESET_B $eco_tree_references(RESET_B) SCE $eco_tree_references(CLK)] {
-    set reference [nearest $inst [dict get $references $name]]
-    set net [tree_net [[$reference findITerm $pin] getNet]]
+# The new registers of a unit are taken eight at a time, in the order of
+# their rows, and each such group joins one net: the nearest reference
+# register's, or a copy of that net's driver.
+proc group_centre {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [inst_xy $inst] ix iy
+    set x [expr {$x + $ix / [llength $insts]}]
+    set y [expr {$y + $iy / [llength $insts]}]
+  }
+  list $x $y
+}
+
+proc join_tree {insts pin reference} {
+  global max_loads
+  set net [[$reference findITerm $pin] getNet]
+  if {[loads $net] + [llength $insts] > $max_loads} {
+    set net [copy_driver $net]
+  }
+  foreach inst $insts {
     [$inst findITerm $pin] connect $net
-    dict set touched [$net getName] $net
+  }
+  dict set ::touched [$net getName] $net
+}
+
+set tree_clones {}
+dict for {unit names} $units {
+  set insts {}
+  foreach name $names {
+    lappend insts [dict get $new_insts $name]
+  }
+  set insts [lsort -command {apply {{a b} {
+    lassign [inst_xy $a] ax ay
+    lassign [inst_xy $b] bx by
+    expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
+  }}} $insts]
+  for {set first 0} {$first < [llength $insts]} {incr first $max_loads} {
+    set group [lrange $insts $first [expr {$first + $max_loads - 1}]]
+    set centre [group_centre $group]
+    set name [string map {\\ {}} [[lindex $group 0] getName]]
+    foreach {pin references} [list CLK $eco_tree_references(CLK) RESET_B $eco_tree_references(RESET_B) SCE $eco_tree_references(CLK)] {
+      set reference [nearest_to $centre [dict get $references $name]]
+      join_tree $group $pin $reference
+    }
   }
 }
 dict for {name clone} $tree_clones {
   set x 0
   set y 0
   set count 0
-  foreach iterm [[[$clone findITerm X] getNet] getITerms] {
+  foreach iterm [[[output_pin $clone] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [inst_xy [$iterm getInst]] ox oy
       set x [expr {$x + $ox}]
@@ -295,14 +568,6 @@ dict for {name clone} $tree_clones {
 # chain at a register's output. Where buffers lead from there to the next
 # register and serve the chain alone, they follow the new register;
 # otherwise the next register's SCD moves to the new register's output.
-proc output_pin {inst} {
-  set pin [$inst findITerm X]
-  if {$pin eq "NULL"} {
-    set pin [$inst findITerm Y]
-  }
-  return $pin
-}
-
 proc chain_link {net} {
   # the pins that carry the chain on from this net: the first one on the
   # net, the SCD or scan output where it ends, whether the buffers between
@@ -439,11 +704,6 @@ foreach inst [$block getInsts] {
 }
 puts $report "repair: [dict size $free_nets] nets free, $held held"
 
-foreach inst [$block getInsts] {
-  if {[dict exists $start_status [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 detailed_placement
 estimate_parasitics -placement
 repair_design
