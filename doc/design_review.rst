@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open. The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open, and R6 a finding on release 1.1's interface. The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - Each group was replaced by its single register and timed after placement and at global route. The bus and slot copies were removed in release 1.1, since their single registers used at most 78.9% and 67.9% of the period. The sum copies stay, since a single sum register took the front sorter's stage to 83.2% at global route, too close to the limit.
      - run 025 (placement and global route of each version), run 027 (release 1.1 sign-off and the duplicates report)
+   * - R6
+     - The ADC array's slot sequence slips by one cycle: every later sample is taken as another channel's, with its threshold, calibration word, gain range and strip number, and the records carry wrong strips and energies with no sign at the ports until a core reset. The lane's mutant proof also rests on a counting slot.
+     - serious
+     - The block counts slips of ``sample_slot`` in the saturating status counter ``SLOT_SLIPS`` (interface description, Slot check), and ``ID`` reads 0x42530002. The lanes still use the slot as received. Release 1.2 makes the change as a functional ECO on release 1.1's routed layout.
+     - ``slot_slips`` (single, repeated, backwards and consecutive slips, a clearing write swept over a slip, core resets, the workload's records before a late slip); every run's status counters; ``make slot_slips_proof`` (saturation, the same-edge clear, the exact count, the uncounted first sample); run 028 (release 1.2 sign-off)

@@ -336,3 +336,6 @@ The RTL was frozen at commit 73d962f, which gave the sorters their one-hot selec
    * - ebc95ad (release 1.1)
      - The register bus and the slot index lose their copies, one a lane, and every lane takes the single registers. ``sample_input`` and ``reg_bridge`` lose their lane outputs. 364 flip-flops fewer at synthesis.
      - The requirement that duplicated registers follow placed timing was open in release 1.0. Run 025 found that the single bus and slot registers pass the stage limit with margin after placement and global route, and that the single cluster sum does not, so the sum copies stay (Registers duplicated for fanout).
+   * - 48bc0de (release 1.2)
+     - ``sample_input`` flags a sample whose slot is not the previous slot plus 1, modulo 16, and ``reg_bridge`` counts the flags in the status counter ``SLOT_SLIPS`` at 0x014. ``ID`` reads 0x42530002. 33 flip-flops more at synthesis. Release 1.2 is release 1.1's routed layout with this change made by a functional ECO (run 028).
+     - The interface required a counting ``sample_slot`` and the block did not check it. A slipped slot sequence sends every sample to the wrong channel, and nothing at the ports showed it until a core reset (review R6).
