@@ -411,7 +411,7 @@ proc tree_net {net} {
 # with room for a load: the copy of a leaf buffer hangs there, at the
 # latency of its siblings, rather than one level down. Other trees (reset,
 # scan enable) and full levels go up instead.
-proc tree_sibling {net point} {
+proc tree_sibling {net point room} {
   global block max_loads
   if {![regexp {^clknet_(\d+)_\d+_+(?:f_|0_)?(.*)$} [$net getName] -> level clock]} {
     return ""
@@ -422,7 +422,7 @@ proc tree_sibling {net point} {
     if {![regexp {^clknet_(\d+)_\d+_+(?:f_|0_)?(.*)$} [$other getName] -> other_level other_clock]} {
       continue
     }
-    if {$other_level != $level || $other_clock ne $clock || [loads $other] >= $max_loads} {
+    if {$other_level != $level || $other_clock ne $clock || [loads $other] + $room > $max_loads} {
       continue
     }
     set source [driver $other]
@@ -438,7 +438,7 @@ proc tree_sibling {net point} {
   return $best
 }
 
-proc copy_driver {net} {
+proc copy_driver {net {above ""}} {
   global block max_loads
   set name [$net getName]
   set source [driver $net]
@@ -450,11 +450,13 @@ proc copy_driver {net} {
   if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
     error "eco: tree net $name is driven by a $master, which is not copied"
   }
-  set above [[$original findITerm A] getNet]
-  if {[loads $above] >= $max_loads} {
-    set above [tree_sibling $above [inst_xy $original]]
-    if {$above eq ""} {
-      set above [tree_net [[$original findITerm A] getNet]]
+  if {$above eq ""} {
+    set above [[$original findITerm A] getNet]
+    if {[loads $above] >= $max_loads} {
+      set above [tree_sibling $above [inst_xy $original] 1]
+      if {$above eq ""} {
+        set above [tree_net [[$original findITerm A] getNet]]
+      }
     }
   }
   set clone_name "[$original getName]_eco"
@@ -537,11 +539,43 @@ dict for {unit names} $units {
     lassign [inst_xy $b] bx by
     expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
   }}} $insts]
+  set groups {}
   for {set first 0} {$first < [llength $insts]} {incr first $max_loads} {
-    set group [lrange $insts $first [expr {$first + $max_loads - 1}]]
+    lappend groups [lrange $insts $first [expr {$first + $max_loads - 1}]]
+  }
+
+  # clock: where the groups need copies of a leaf buffer, all hang on one
+  # net of the leaf buffers' level, so that the new registers share a latency
+  set centre [group_centre $insts]
+  set name [string map {\\ {}} [[lindex $insts 0] getName]]
+  set leaf [[[nearest_to $centre [dict get $eco_tree_references(CLK) $name]] findITerm CLK] getNet]
+  if {[llength $groups] == 1 && [loads $leaf] + [llength $insts] <= $max_loads} {
+    set parent ""
+  } else {
+    set parent [[[[driver $leaf] getInst] findITerm A] getNet]
+    if {[loads $parent] + [llength $groups] > $max_loads} {
+      set parent [tree_sibling $parent $centre [llength $groups]]
+      if {$parent eq ""} {
+        error "eco: no clock net of the leaf buffers' level has room for [llength $groups] copies"
+      }
+    }
+  }
+  foreach group $groups {
+    if {$parent eq ""} {
+      set net $leaf
+    } else {
+      set net [copy_driver $leaf $parent]
+    }
+    foreach inst $group {
+      [$inst findITerm CLK] connect $net
+    }
+    dict set touched [$net getName] $net
+  }
+
+  foreach group $groups {
     set centre [group_centre $group]
     set name [string map {\\ {}} [[lindex $group 0] getName]]
-    foreach {pin references} [list CLK $eco_tree_references(CLK) RESET_B $eco_tree_references(RESET_B) SCE $eco_tree_references(CLK)] {
+    foreach {pin references} [list RESET_B $eco_tree_references(RESET_B) SCE $eco_tree_references(CLK)] {
       set reference [nearest_to $centre [dict get $references $name]]
       join_tree $group $pin $reference
     }
@@ -564,8 +598,10 @@ dict for {name clone} $tree_clones {
 }
 
 # scan: each new register goes into the core_clk chain that passes nearest,
-# at most two a chain so that the longest chain grows by one. It takes the
-# chain at a register's output. Where buffers lead from there to the next
+# so that its scan wire stays short, with eight at most in any one chain. A
+# chain that had to reach a far register put 0.23 pF on a counter bit's
+# output and cost its carry path 0.5 ns. The new register takes the chain at
+# a register's output. Where buffers lead from there to the next
 # register and serve the chain alone, they follow the new register;
 # otherwise the next register's SCD moves to the new register's output.
 proc chain_link {net} {
@@ -639,7 +675,7 @@ foreach name $new_registers {
   foreach other $chain_insts {
     set chain [dict get $chain_of [$other getName]]
     set length [expr {[dict get $chain_length $chain] + ([dict exists $added_to $chain] ? [dict get $added_to $chain] : 0)}]
-    if {$length > $longest} {
+    if {$length >= $longest + $max_loads} {
       continue
     }
     set q_net [[$other findITerm Q] getNet]
@@ -712,11 +748,38 @@ detailed_placement
 check_placement -verbose
 
 # routing of the patch's nets alone
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
+proc route_patch {} {
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  }
+}
+route_patch
+
+# The counter's carry path runs through 28 cells in gaps that the start
+# layout left, and the placement's wire estimate read it 0.1 to 0.3 ns
+# better than the routed wires. Up to two rounds of repair on the extracted
+# wires take it up in size, with the same cells free as before.
+proc worst_slack {kind} {
+  with_output_to_variable text {report_worst_slack -$kind -digits 3}
+  regexp {(-?[0-9.]+)\s*$} [string trim $text] -> value
+  return $value
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  read_extracted_parasitics $::env(RESULTS_DIR)/5_4_eco
+  set setup [worst_slack max]
+  set hold [worst_slack min]
+  puts $report "routed, round $round: setup $setup ns, hold $hold ns"
+  if {$setup >= 0.15 && $hold >= 0.1} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup_margin 0.2 -hold_margin 0.1
+  detailed_placement
+  route_patch
 }
 
 # start cells back to their own status, then fill
