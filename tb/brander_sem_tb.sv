@@ -1793,6 +1793,11 @@ module brander_sem_tb;
     wait_periods(4);
     expect_register(SLOT_SLIPS, 32'h0, "slot counted from the power-on reset");
 
+    // After a slip the lanes read channels whose history was never written,
+    // and what they then send is not specified: from random memory contents
+    // they send records. Words are taken from here on and not compared.
+    restart_stream(STREAM_STORE);
+
     // single slips, among them a jump over the wrap
     slots_after(5, '{11}, 1, "jump from slot 5 to 11");
     slots_after(15, '{1}, 2, "jump from slot 15 to 1");
