@@ -1,14 +1,14 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze and the lane band's height fixed at release 1.0's, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 027 in ``runs/``, the release run of release 1.1, except where another run is named. Release 1.0's layout was that of run 022, which its release run 024 rebuilt byte for byte. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze and the lane band's height fixed at release 1.0's, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 027 in ``runs/``, the release run of release 1.1, except where another run is named. Release 1.2 keeps that layout and adds the slot check by a functional ECO (Functional ECO of release 1.2, below, run 029). Release 1.0's layout was that of run 022, which its release run 024 rebuilt byte for byte. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
-The README's picture shows run 027's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
+The README's picture shows run 029's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
 
 .. image:: layout_routed.png
    :width: 640
 
-Routing of run 027 by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 42.7% of the Metal4 tracks and 25.4% of the Metal2 tracks. Over the whole die the wires take 17.0% of the Metal2 tracks, 24.2% of Metal3, 19.6% of Metal4 and 21.0% of Metal5.
+Routing of run 029 (release 1.2) by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 42.7% of the Metal4 tracks and 25.5% of the Metal2 tracks. Over the whole die the wires take 17.1% of the Metal2 tracks, 24.3% of Metal3, 19.7% of Metal4 and 21.1% of Metal5 (17.0%, 24.2%, 19.6% and 21.0% in run 027).
 
 Outline
 -------
@@ -738,3 +738,16 @@ Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
 Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires. The cells that ``flow/eco_sizes.tcl`` lists are then taken up in size, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. The list holds the slow stages of the paths that sign-off's timer reads slower than the router's, by more than the 0.2 ns margin. ``scripts/eco_sizes.py`` wrote it from run 026's sign-off setup reports, taking every stage of 0.3 ns or more on a path with less than 0.1 ns of slack one drive size up, or two sizes up from 0.8 ns. That gave 13 cells, 10 of them of size 1. While the list is not empty the repair runs whatever the slack, and the flow stops if a listed cell is missing or is not of the type that the list names. Some of the cells are the flow's own repair buffers, whose names follow the thread count, so the flow must run on 8 threads. In run 027 routing left -0.639 ns of setup in the flow's terms, that is with the stage margin. The repair brought setup to +0.121 ns, short of its aim, and hold to +0.101 ns, and detailed routing left no marker. At sign-off the layout met setup by 0.120 ns at the slow corner and hold by 0.068 ns at the fast corner. The layout of run 019, which the repair left at -0.070 ns, met setup by 0.031 ns and hold by 0.087 ns at sign-off.
+
+Functional ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the slot check (interface description, Slot check) to release 1.1's routed layout without moving any of its cells. The flow first builds release 1.1 from its own RTL, which ``eco/rtl_1_2.patch`` taken back from ``rtl/`` gives (checked file by file against ``eco/rtl_1_1.md5``), and the ECO starts only from a final DEF whose MD5 is run 027's. ``scripts/eco_patch.py`` compares the netlist of the RTL in ``rtl/`` with release 1.1's. It takes the 33 registers that only the new netlist has, with their fan-in cones (136 cells) up to registers and ports that both netlists hold, and writes a patch of 45 cells at the inputs of the 32 bits of ``u_reg_bridge.rdata_q``, whose own cone spans the read multiplexer of every lane. The patch ORs the counter into the read data at address 0x014 and changes the two low bits of ``ID``. Bit 0 takes, at address 0x000, the OR of the lanes' and the calibrator's read registers, as the RTL does, because the equivalence check takes their state as free. ``flow/eco_patch.tcl`` applies the patch to the routed database in these steps:
+
+1. The fill cells are removed and every start cell is locked. New cells read ports after the ports' input buffers.
+2. A scan flip-flop needs a free gap of 16.8 um in a row, and round the register bridge such gaps lie about one in 1,000 um², so legalizing the new registers one by one spread them over 300 um. Each unit's new registers are therefore put into the gaps round one centre, chosen within 300 um of their connections' mean where enough gaps lie close together, with the counter's bits in row order. The cone cells are then placed at the weighted mean of their connections and legalized.
+3. The new registers join the clock, reset and scan enable trees eight at a time. A net of the tree that has room takes a group. Otherwise the net's driver is copied beside the group, on the net above it. The counter's four copies of a leaf clock buffer all hang on one net of the leaf buffers' level, so that the counter's bits share their latency with each other and with their neighbours.
+4. Each new register goes into the nearest ``core_clk`` chain, with no more than eight added to any one chain. A chain that reached a far register had hung 0.23 pF on a counter bit and cost its carry path 0.5 ns.
+5. Only the patch's cells and nets may change in the repair. Load, slew and timing are repaired on the placement's estimate, the patch's nets are routed incrementally, and up to two rounds of repair on the extracted wires follow. The counter's carry path runs through 28 cells in the gaps that release 1.1 left, and its routed wires read about 0.15 ns slower than the estimate. The rows are filled again last.
+
+In run 029 the ECO added 335 cells to release 1.1's 173,920: the 33 registers, 165 cells of the cones and the read patch, 124 repair buffers and 13 copies of tree buffers. It removed, resized and moved none. The counter's registers lie round (1,454.6, 880.4) um and the slip flag at (1,566.8, 673.4) um, and the patch rerouted 635 nets. Chains 7 to 12 took the new scan flip-flops, so the longest chain holds 1,634 flip-flops. The first round of repair on the routed wires took the counter's carry path from -0.031 ns to positive slack in the flow's terms. At sign-off the worst setup and hold paths were release 1.1's own, at +0.120 and +0.068 ns. Utilization after the ECO is 65.8%. The rest of this page describes release 1.1's layout (run 027), which the ECO keeps.

@@ -205,7 +205,7 @@ The fanout of a register bit is the number of pins that it drives through buffer
 
 .. begin duplicates report
 
-Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 027's routed layout.
+Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 029's routed layout.
 
 .. list-table:: Registers duplicated for fanout
    :header-rows: 1
@@ -256,7 +256,7 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
      - placed path that settled it
    * - ``u_reg_bridge.cfg_write_q``
      - 1
-     - 21
+     - 22
      - fanout 2, rebuffer 3, synthesis 1
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_read_q``
@@ -266,8 +266,8 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_addr_q``
      - 12
-     - 2 to 31
-     - load_slew 18, max_cap 1, max_length 2, rebuffer 12, remap 2, synthesis 4
+     - 4 to 33
+     - eco 3, fanout 4, load_slew 18, max_cap 1, max_length 2, rebuffer 12, remap 2, synthesis 4
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_wdata_q``
      - 32
@@ -276,8 +276,8 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_sample_input.slot_q``
      - 4
-     - 10 to 19
-     - load_slew 7, max_length 6, rebuffer 4, remap 2, synthesis 2
+     - 11 to 23
+     - eco 1, fanout 3, load_slew 7, max_length 6, rebuffer 4, remap 2, synthesis 2
      - ``u_sample_input.slot_q[3]`` to ``lane[6].u_lane.m_ring[0][0]``, 67.9% of the period, after placement, run 025, 2.568 ns
 
 .. end duplicates report

@@ -29,3 +29,5 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 025,2026-12-22,39e3d12 on 1debec4's RTL,global route,,,,,,,,release 1.0's RTL through global route as released and with the register bus / slot index / cluster sum copies replaced by single registers (make variant); bus and slot stages at most 78.9% and 67.9% after placement; single sum 83.2% into the front sorter at global route; two more versions with fewer bus and slot copies (one stopped in the floorplan script); earlier builds of these versions void (shared floorplan folder)
 026,2026-12-21,ebc95ad,sign-off,173920,3287930,-0.055,-0.055,0.068,3812,0,release 1.1 RTL without bus and slot copies (133208 cells at synthesis): make signoff from a clean clone; SIGNOFF FAIL on one setup path (capture_match_shift_q[4] to u_builder_front.low_q[177]); every other check and the project checks passed; stage 82.9%; sign-off WNS and hold
 027,2026-12-22,d0e2081,sign-off,173920,3287998,0.120,0.000,0.068,3812,0,release 1.1 run: make signoff from a clean clone with the ECO step after routing (13 cells sized up from run 026's sign-off); SIGNOFF PASS with the die_area_um2 goal met; project checks passed; stage 82.9%; sign-off WNS and hold
+028,2026-12-22,acef7b4,sign-off,174255,3293219,0.120,0.000,0.068,,0,release 1.2 first run: make signoff from a clean clone; release 1.1 rebuilt (final DEF equal to run 027's) and patched by the functional ECO (335 cells added); SIGNOFF FAIL on gatesim only (slot_slips run forbade records after a slip; netlists start memories random); project checks passed; an earlier attempt void (disk full)
+029,2026-12-22,f7e6677,sign-off,174255,3293219,0.120,0.000,0.068,,0,release 1.2 run: make signoff from a clean clone; ECO as in run 028 (335 cells added; none removed/resized/moved; 635 nets rerouted); SIGNOFF PASS with [frozen] and the die_area_um2 goal; project checks passed; views read back; abstract equal to release 1.1's; sign-off WNS and hold
