@@ -750,4 +750,4 @@ Release 1.2 adds the slot check (interface description, Slot check) to release 1
 4. Each new register goes into the nearest ``core_clk`` chain, with no more than eight added to any one chain. A chain that reached a far register had hung 0.23 pF on a counter bit and cost its carry path 0.5 ns.
 5. Only the patch's cells and nets may change in the repair. Load, slew and timing are repaired on the placement's estimate, the patch's nets are routed incrementally, and up to two rounds of repair on the extracted wires follow. The counter's carry path runs through 28 cells in the gaps that release 1.1 left, and its routed wires read about 0.15 ns slower than the estimate. The rows are filled again last.
 
-In run 029 the ECO added 335 cells to release 1.1's 173,920: the 33 registers, 165 cells of the cones and the read patch, 124 repair buffers and 13 copies of tree buffers. It removed, resized and moved none. The counter's registers lie round (1,454.6, 880.4) um and the slip flag at (1,566.8, 673.4) um, and the patch rerouted 635 nets. Chains 7 to 12 took the new scan flip-flops, so the longest chain holds 1,634 flip-flops. The first round of repair on the routed wires took the counter's carry path from -0.031 ns to positive slack in the flow's terms. At sign-off the worst setup and hold paths were release 1.1's own, at +0.120 and +0.068 ns. Utilization after the ECO is 65.8%. The rest of this page describes release 1.1's layout (run 027), which the ECO keeps.
+In run 029 the ECO added 335 cells to release 1.1's 173,920: the 33 registers, 165 cells of the cones and the read patch, 124 repair buffers and 13 copies of tree buffers. It removed, resized and moved none. The counter's registers lie round (1,454.6, 880.4) um and the slip flag's centre was chosen at (1,566.8, 673.4) um, both in the die, and the patch rerouted 635 nets. Chains 7 to 12 took the new scan flip-flops, so the longest chain holds 1,634 flip-flops. The first round of repair on the routed wires took the counter's carry path from -0.031 ns to positive slack in the flow's terms. At sign-off the worst setup and hold paths were release 1.1's own, at +0.120 and +0.068 ns. Utilization after the ECO is 65.8%. The rest of this page describes release 1.1's layout (run 027), which the ECO keeps.

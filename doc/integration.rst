@@ -1,7 +1,72 @@
 Integration notes
 =================
 
-BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page are release 1.1's, from its release run 027 and the project's own checks on it (``make checks check_floorplan``), and release 1.0's are in this page at commit 1debec4. Coordinates are in the die, with the origin at its south-west corner.
+BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page are release 1.2's, from its release run 029 and the project's own checks on it (``make checks check_floorplan``). Release 1.1's figures are in this page at commit c9717bb, and release 1.0's at commit 1debec4. Coordinates are in the die, with the origin at its south-west corner.
+
+Release 1.2 for a top that has integrated release 1.1
+-----------------------------------------------------
+
+Release 1.2 adds the slot check (BRANDER-SEM interface, Slot check) to release 1.1's routed layout by a functional ECO (BRANDER-SEM floorplan, Functional ECO of release 1.2). In run 029 the ECO added 335 cells, among them 33 scan flip-flops, and rerouted 635 nets. It removed, resized and moved none of release 1.1's cells. Sign-off's ``[frozen]`` table found no change to the ports, the pins, the pin order or the outline. A top that holds release 1.1 therefore keeps its floorplan and its routing to the block, and replaces every other view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+     - reason
+   * - LEF abstract
+     - kept
+     - ``make lef_compare`` found release 1.2's abstract equal, line for line, to release 1.1's, written in the same way from the layout that the ECO starts from (5,579 lines, run 029)
+   * - extracted netlist
+     - replaced
+     - 174,266 instances in place of 173,931, with the new flip-flops in scan chains 7 to 12
+   * - GDS
+     - replaced
+     - new cells and wires inside the block, in the same outline and pin shapes
+   * - Liberty, slow and fast
+     - replaced
+     - the setup arc of ``sample_slot`` moved, because the slot check compares the slot before it is registered
+   * - SPEF, slow and fast
+     - replaced
+     - 635 nets rerouted
+   * - SDC, slow and fast
+     - replaced
+     - they name registers inside the block, so they go with the netlist view
+
+The table lists what a top, its timing and its tests can see of the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (run 027)
+     - release 1.2 (run 029)
+   * - ``ID`` (0x000)
+     - 0x42530001
+     - 0x42530002
+   * - ``SLOT_SLIPS`` (0x014)
+     - none, reads 0
+     - sample slot slips, saturating, cleared by a write
+   * - flip-flops in chains 7 to 12
+     - 1,625 each
+     - 1,626, 1,627, 1,633, 1,634, 1,634 and 1,629
+   * - longest chain, shift cycles to load it
+     - 1,626
+     - 1,634
+   * - shift simulation through all 20 chains
+     - 1,690 cycles
+     - 1,698 cycles
+   * - ``sample_slot`` setup in the slow and fast models
+     - -0.925 ns, -0.428 ns
+     - +0.580 ns, +0.060 ns
+   * - setup slack of the sample bus row, func, slow corner
+     - +1.954 ns
+     - +1.015 ns
+   * - power on the workload, typical corner
+     - 217.6 mW
+     - 217.9 mW
+
+The new register and the ``ID`` value are specified in the interface description (BRANDER-SEM interface, Register map and Slot check). Software that checks ``ID`` must accept the new value, and scan patterns written for release 1.1's chains do not fit release 1.2's. From run 027 to run 029 the other ports' figures in the views' read-back moved by 1 ps or less, and the mean clock arrivals by less than 2 ps (Clocks, below).
 
 Views
 -----
@@ -20,7 +85,7 @@ Views
      - ``make views``
    * - GDS
      - the top's GDS merge
-     - ``make gds``
+     - ``make eco``
    * - extracted netlist and SPEF
      - flat timing of the top with the block's parasitics
      - ``make views``
@@ -28,16 +93,16 @@ Views
      - the block's own constraints in the functional mode at each corner, for the top's budgets
      - ``make views``, from ``constraints/brander_sem.sdc``
 
-``make views`` writes them into ``build/views`` from the routed database, after ``make gds``, and ``make views_check`` reads them back as the top reads them. The read-back is described in ``runs/`` (run 023, hand-off views read back). In the read-back of run 027's views the abstract matched the routed DEF and the GDS in outline and in every pin's name, direction, layer and place, with each pin left open in the obstructions, and the netlist view held the routed DEF's instances less the fill cells. The timing models came within 2.4 ps of flat timing of the netlist view at the slow corner and within 1.3 ps at the fast corner, so the top can rely on them to 5 ps.
+``make views`` writes them into ``build/views`` from the routed database of the ECO, after ``make eco``, and ``make views_check`` reads them back as the top reads them. The read-back is described in ``runs/`` (run 023, hand-off views read back). In the read-back of run 029's views the abstract matched the routed DEF and the GDS in outline and in every pin's name, direction, layer and place, with each pin left open in the obstructions, and the netlist view held the routed DEF's instances less the fill cells. The timing models came within 2.4 ps of flat timing of the netlist view at the slow corner and within 1.3 ps at the fast corner, so the top can rely on them to 5 ps.
 
 That accuracy holds only if the top derates the block's instance like any other cell (``set_timing_derate -cell_delay``, 5%), because the models' clock-to-output arcs carry no derate of their own. The models leave out the bounds of the crossings between ``cfg_clk`` and ``core_clk`` inside the block, which the writer drops with a warning and which only the block's sign-off covers. In place of the resets' 8.0 ns bound they give plain recovery checks, ``core_rst_n`` against ``cfg_clk`` too, and no removal arcs, so a top that drives the resets from another clock must bound or cut those arcs itself. They give no arcs for ``scan_en`` and ``scan_mode`` and no shift mode.
 
-An SDC view is written for each corner in a session of its own, since the port budgets count from the clock arrivals of the corner that is loaded. Its port budgets name registers inside the block, so it loads only with the netlist view. Read with the views alone, each gave the same 614 slacks as the block's own constraints at its corner, within 0.5 ps (run 027). A top that reads only the abstract and the models takes the clocks and budgets from this page.
+An SDC view is written for each corner in a session of its own, since the port budgets count from the clock arrivals of the corner that is loaded. Its port budgets name registers inside the block, so it loads only with the netlist view. Read with the views alone, each gave the same 614 slacks as the block's own constraints at its corner, within 0.5 ps (run 029). A top that reads only the abstract and the models takes the clocks and budgets from this page.
 
 Pins
 ----
 
-The signal pins lie on the south, north and west edges, and none on the east edge. Every pin is a rectangle at the die's edge, 0.2 um along the edge and 0.72 um deep. The table is taken from run 027's routed DEF.
+The signal pins lie on the south, north and west edges, and none on the east edge. Every pin is a rectangle at the die's edge, 0.2 um along the edge and 0.72 um deep. The table is taken from run 029's routed DEF, whose pin section is byte for byte that of release 1.1 (run 027).
 
 .. list-table::
    :header-rows: 1
@@ -83,12 +148,12 @@ The signal pins lie on the south, north and west edges, and none on the east edg
      - Metal3
      - y 1,847.16 to 1,945.86
 
-That makes 119 pins on the south edge, 147 on the north edge and 42 on the west edge, 308 signal pins in all, besides the supply pins (see Power). The south pins stand in the channels between the history RAMs of row A, and the north pins in the gap between the two event RAMs (BRANDER-SEM floorplan, Pins). The order within each group is written by the floorplan script (``flow/floorplan.py``). Every signal port meets a buffer before any logic (sign-off, run 027).
+That makes 119 pins on the south edge, 147 on the north edge and 42 on the west edge, 308 signal pins in all, besides the supply pins (see Power). The south pins stand in the channels between the history RAMs of row A, and the north pins in the gap between the two event RAMs (BRANDER-SEM floorplan, Pins). The order within each group is written by the floorplan script (``flow/floorplan.py``). Every signal port meets a buffer before any logic (sign-off, run 029).
 
 Clocks
 ------
 
-``core_clk`` (8.0 ns in the functional mode, 50 ns in the shift mode) and ``cfg_clk`` (50 ns in both) are asynchronous to each other. Each tree starts at its own pin. ``core_clk`` also drives a separate tree that clocks the 19 SRAM clock pins about 1 ns ahead of the registers round them (BRANDER-SEM floorplan, SRAM clock lead). The insertion delays below are those of the project's clock report (``make clock_report``) on run 027's routed layout. The report times the flow's extraction with its capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off scales its own.
+``core_clk`` (8.0 ns in the functional mode, 50 ns in the shift mode) and ``cfg_clk`` (50 ns in both) are asynchronous to each other. Each tree starts at its own pin. ``core_clk`` also drives a separate tree that clocks the 19 SRAM clock pins about 1 ns ahead of the registers round them (BRANDER-SEM floorplan, SRAM clock lead). The insertion delays below are those of the project's clock report (``make clock_report``) on run 029's routed layout. The report times the flow's extraction with its capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off scales its own.
 
 .. list-table::
    :header-rows: 1
@@ -102,17 +167,17 @@ Clocks
      - skew (ns)
    * - ``core_clk``
      - slow (1.08 V, 125 C)
-     - 30,876
+     - 30,909
      - 2.403
-     - 2.561
+     - 2.562
      - 2.785
      - 0.382
    * - ``core_clk``
      - fast (1.32 V, -40 C)
-     - 30,876
+     - 30,909
      - 1.010
      - 1.065
-     - 1.136
+     - 1.137
      - 0.126
    * - ``cfg_clk``
      - slow
@@ -129,16 +194,16 @@ Clocks
      - 0.271
      - 0.004
 
-The SRAM clock pins get ``core_clk`` 1.100 to 1.196 ns after the pin at the slow corner and 0.461 to 0.487 ns at the fast one (clock report, run 027).
+The SRAM clock pins get ``core_clk`` 1.105 to 1.198 ns after the pin at the slow corner and 0.463 to 0.489 ns at the fast one (clock report, run 029).
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Sign-off's own extraction puts that mean at 2.515 ns (slow), 1.607 ns (typical, 1.20 V, 25 C) and 1.099 ns (fast) for ``core_clk``, and at 0.627, 0.400 and 0.273 ns for ``cfg_clk``, with every register on a port path within 0.147 ns of it (run 027). The top must therefore time the registers that exchange data with the block against these arrivals at each corner. Note that the ``core_clk`` arrival moves by 1.416 ns between the slow and the fast corner.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Sign-off's own extraction puts that mean at 2.516 ns (slow), 1.608 ns (typical, 1.20 V, 25 C) and 1.099 ns (fast) for ``core_clk``, and at 0.627, 0.400 and 0.273 ns for ``cfg_clk``, with every register on a port path within 0.146 ns of it (run 029). The top must therefore time the registers that exchange data with the block against these arrivals at each corner. Note that the ``core_clk`` arrival moves by 1.417 ns between the slow and the fast corner.
 
 Port budgets
 ------------
 
 Each budget is a delay outside the block, counted from the mean clock arrival at the block's registers. The time left inside is the period less that delay, and the block's own path fits in it with the 0.25 ns setup uncertainty and a 5% derate. The least delay outside is 0 ns each way, with 0.05 ns of hold uncertainty, so an input must hold until the clock edge reaches the block's registers, and an output holds at least until then. The functional ports' budgets are the specification's, and the project's sign-off configuration keeps them in the shift mode too. The scan ports have a fifth of their clock's period outside each way. Sign-off drives every input from an ``sg13g2_buf_2`` and loads every output with 20 fF, so a top that differs must time the ports with its own drivers and loads.
 
-The slack is sign-off's for run 027, the worst over the ports of each row. Setup is worst at the slow corner and hold at the fast one, and hold is the same in both modes.
+The slack is sign-off's for run 029, the worst over the ports of each row. Setup is worst at the slow corner and hold at the fast one, and hold is the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -156,9 +221,9 @@ The slack is sign-off's for run 027, the worst over the ports of each row. Setup
      - ``core_clk``
      - 3.6
      - 4.4 and 46.4
-     - +1.954
-     - +43.954
-     - +0.165
+     - +1.015
+     - +43.015
+     - +0.166
    * - ``time_sync``
      - in
      - ``core_clk``
@@ -172,16 +237,16 @@ The slack is sign-off's for run 027, the worst over the ports of each row. Setup
      - ``core_clk``
      - 4.0
      - 4.0 and 46.0
-     - +0.624
-     - +42.624
+     - +0.623
+     - +42.623
      - +0.244
    * - ``event_data``, ``event_valid``
      - out
      - ``core_clk``
      - 4.0
      - 4.0 and 46.0
-     - +2.450
-     - +44.450
+     - +2.451
+     - +44.451
      - +0.159
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
@@ -220,19 +285,21 @@ The slack is sign-off's for run 027, the worst over the ports of each row. Setup
      - ``core_clk``
      - 1.6 (func), 10.0 (shift)
      - 6.4 and 40.0
-     - +4.002
-     - +37.602
-     - +0.191
+     - +4.001
+     - +37.601
+     - +0.192
    * - ``scan_out[19:1]``
      - out
      - ``core_clk``
      - 1.6 (func), 10.0 (shift)
      - 6.4 and 40.0
-     - +3.568
-     - +37.168
-     - +0.209
+     - +3.569
+     - +37.169
+     - +0.208
 
-``scan_en`` and ``scan_mode`` are held by case analysis in both modes (see Scan), so sign-off times no change of either. The resets have no budget against a clock. Inside the block each reset is bounded to 8.0 ns from its pin to every synchronizer and clear pin, which run 027 met by 2.480 ns at the slow corner.
+In release 1.2 the sample bus row is set by ``sample_slot[2]`` into the slot check's flag (``u_sample_input.slip_q``). That flag compares the slot with the previous one before its register, and it is placed about 670 um north of the south edge. The row's worst setup slack is therefore 0.94 ns less than release 1.1's +1.954 ns (run 027), and ``sample_data`` alone keeps +1.952 ns.
+
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes (see Scan), so sign-off times no change of either. The resets have no budget against a clock. Inside the block each reset is bounded to 8.0 ns from its pin to every synchronizer and clear pin, which run 029 met by 2.479 ns at the slow corner.
 
 Resets
 ------
@@ -260,7 +327,7 @@ Both resets must be asserted at power-up. Assertion needs no clock, but a releas
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, the top layer of its grid (BRANDER-SEM floorplan, Power grid). In run 027 each rail has 58 pin shapes. Of these, 57 are upright straps 4 um wide over the core's whole height (y 10.7 to 2,159.0 um), and one is a short shape 2 um wide by the east edge, over the filler rows beside the history RAM of lane 7.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, the top layer of its grid (BRANDER-SEM floorplan, Power grid). In run 029 each rail has 58 pin shapes, as in release 1.1. Of these, 57 are upright straps 4 um wide over the core's whole height (y 10.7 to 2,159.0 um), and one is a short shape 2 um wide by the east edge, over the filler rows beside the history RAM of lane 7.
 
 .. list-table::
    :header-rows: 1
@@ -284,15 +351,15 @@ The chip's grid joins the block from TopMetal2 alone, with TopVia2 cuts where it
    :header-rows: 1
 
    * - figure
-     - run 027
+     - run 029
    * - power on the workload, typical corner (1.20 V, 25 C)
-     - 217.6 mW
+     - 217.9 mW
    * - mean current from ``VDD`` (the power at 1.20 V)
-     - 181 mA
+     - 182 mA
    * - of which the SRAMs
      - 80.3 mW
    * - of which the clock network
-     - 33.8 mW
+     - 33.9 mW
    * - of which leakage
      - 0.04 mW
    * - static drop inside the block, ``VDD``
@@ -300,18 +367,18 @@ The chip's grid joins the block from TopMetal2 alone, with TopVia2 cuts where it
    * - static drop inside the block, ``VSS``
      - 0.044% (0.526 mV), against a share of 3%
 
-The power is sign-off's, over the 240 us of the testbench's workload run with ``core_clk`` at 8 ns and ``cfg_clk`` at 50 ns. Its activity comes from a simulation without cell delays, so glitch power is left out. The drop is static, at the typical corner with the workload's currents. The specification's limits give the block 3% of the supply on each rail. That is the block's share of the chip's budget, because the chip grid's drop to the block's pins adds to the block's own. The chip grid must therefore keep its drop down to the TopMetal1 straps within what the chip's budget leaves after that share.
+The power is sign-off's, over the 241.5 us of the testbench's workload run with ``core_clk`` at 8 ns and ``cfg_clk`` at 50 ns. Its activity comes from a simulation without cell delays, so glitch power is left out. The drop is static, at the typical corner with the workload's currents. The specification's limits give the block 3% of the supply on each rail. That is the block's share of the chip's budget, because the chip grid's drop to the block's pins adds to the block's own. The chip grid must therefore keep its drop down to the TopMetal1 straps within what the chip's budget leaves after that share.
 
 Routing over the block
 ----------------------
 
-Run 027 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' pins. Its grid has rails on Metal1 and straps on Metal5 and TopMetal1, joined by via stacks. The SRAMs use Metal1 to Metal4. Its routed DEF and GDS hold no shape on TopVia2 or TopMetal2, and sign-off found no net above Metal5 and no supply above TopMetal1. The top must route nothing over the block on Metal1 to TopMetal1, and TopMetal2 is free for the chip's grid and its own wires.
+Run 029 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' pins. Its grid has rails on Metal1 and straps on Metal5 and TopMetal1, joined by via stacks. The SRAMs use Metal1 to Metal4. Its routed DEF and GDS hold no shape on TopVia2 or TopMetal2, and sign-off found no net above Metal5 and no supply above TopMetal1. The top must route nothing over the block on Metal1 to TopMetal1, and TopMetal2 is free for the chip's grid and its own wires.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - in the block (run 027)
+     - in the block (run 029)
      - the top over the block
    * - Metal1
      - cells' pins, rails along the rows
@@ -320,13 +387,13 @@ Run 027 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' p
      - signals (2.68 m), SRAM pins
      - nothing
    * - Metal3
-     - signals (4.33 m)
+     - signals (4.34 m)
      - nothing
    * - Metal4
-     - signals (3.07 m), SRAM supply pins
+     - signals (3.08 m), SRAM supply pins
      - nothing
    * - Metal5
-     - signals (3.76 m), straps over the SRAMs
+     - signals (3.77 m), straps over the SRAMs
      - nothing
    * - TopMetal1
      - ``VDD`` and ``VSS`` straps, the supply pins
@@ -338,7 +405,7 @@ Run 027 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' p
 Scan
 ----
 
-The flow replaces every flip-flop with its scan twin and stitches 20 chains after placement. In the RTL the scan outputs are tied low, so only the routed netlist shifts. Chain 0 holds the ``cfg_clk`` flip-flops, and chains 1 to 19 the ``core_clk`` flip-flops in bands of equal count from south to north, each with both of its pins on the west edge beside its band.
+The flow replaces every flip-flop with its scan twin and stitches 20 chains after placement. In the RTL the scan outputs are tied low, so only the routed netlist shifts. Chain 0 holds the ``cfg_clk`` flip-flops, and chains 1 to 19 the ``core_clk`` flip-flops in bands of equal count from south to north, each with both of its pins on the west edge beside its band. The functional ECO of release 1.2 put its 33 new flip-flops into the nearest ``core_clk`` chains (7 to 12), at most 9 to a chain, and left the other chains and every scan pin as they were.
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +429,9 @@ The flow replaces every flip-flop with its scan twin and stitches 20 chains afte
      - 1
      - held released by ``scan_mode``
 
-In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` holds both resets released. ``scan_out[i]`` gives the bit taken at ``scan_in[i]`` exactly one chain length of rising edges later, not inverted. The longest chain takes 1,626 shift cycles, 81.3 us at 20 MHz. ``scan_mode`` is set before a test starts and holds still through it. Sign-off times the ``func`` and ``shift`` modes alone, each with ``scan_en`` and ``scan_mode`` held, so a capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) and the changes of ``scan_en`` between shift and capture are not signed off. In the ``shift`` mode run 027 met setup by 3.959 ns at the slow corner and hold by 0.068 ns at the fast one.
+In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` holds both resets released. ``scan_out[i]`` gives the bit taken at ``scan_in[i]`` exactly one chain length of rising edges later, not inverted. The longest chain takes 1,634 shift cycles, 81.7 us at 20 MHz. ``scan_mode`` is set before a test starts and holds still through it. Sign-off times the ``func`` and ``shift`` modes alone, each with ``scan_en`` and ``scan_mode`` held, so a capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) and the changes of ``scan_en`` between shift and capture are not signed off. In the ``shift`` mode run 029 met setup by 3.956 ns at the slow corner and hold by 0.068 ns at the fast one.
 
-The chain lengths below are those of the floorplan check on run 027's routed DEF, and the pin places those of the same DEF (x = 0.36 um, Metal3). The project's shift simulation passed a pseudo-random sequence through all 20 chains of run 027's routed netlist, with both clocks at 50 ns for 1,690 cycles.
+The chain lengths below are those of the floorplan check on run 029's routed DEF, and the pin places those of the same DEF (x = 0.36 um, Metal3). The project's shift simulation passed a pseudo-random sequence through all 20 chains of run 029's routed netlist, with both clocks at 50 ns for 1,698 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -411,32 +478,32 @@ The chain lengths below are those of the floorplan check on run 027's routed DEF
      - 685.44
    * - 7
      - ``core_clk``
-     - 1,625
+     - 1,626
      - 724.50
      - 763.56
    * - 8
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 802.20
      - 841.68
    * - 9
      - ``core_clk``
-     - 1,625
+     - 1,633
      - 880.74
      - 919.38
    * - 10
      - ``core_clk``
-     - 1,625
+     - 1,634
      - 958.86
      - 1,224.30
    * - 11
      - ``core_clk``
-     - 1,625
+     - 1,634
      - 1,257.48
      - 1,290.24
    * - 12
      - ``core_clk``
-     - 1,625
+     - 1,629
      - 1,322.58
      - 1,355.76
    * - 13
@@ -475,4 +542,4 @@ The chain lengths below are those of the floorplan check on run 027's routed DEF
      - 1,781.64
      - 1,814.82
 
-The 20 chains hold all 30,961 flip-flops of the block. ``scan_en`` stands at y = 1,913.10 um and ``scan_mode`` at y = 1,945.86 um.
+The 20 chains hold all 30,994 flip-flops of the block. ``scan_en`` stands at y = 1,913.10 um and ``scan_mode`` at y = 1,945.86 um.

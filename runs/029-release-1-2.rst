@@ -76,7 +76,7 @@ Besides the five copies of leaf clock buffers, nine copies of reset and scan ena
      - 38 changes, all new sinks or copies named in ``frozen.except``
    * - longest scan chain
      -
-     - 1,634 flip-flops (1,626 before), 1,698 shift cycles (1,690)
+     - 1,634 flip-flops (1,626 before); the shift simulation ran 1,698 cycles (1,690)
 
 The picture (``doc/layout_eco.png``, ``make pictures``) shows the added cells over release 1.1's. The new registers and most of the patch lie round the register bridge, the slip flag's cone by the sample input at the south edge, and single repair buffers on the longer patch nets.
 
@@ -131,4 +131,8 @@ The ECO stage was developed on run 027's database in the working checkout, with 
 - ``electrical`` failed the ports' buffer rule while the slot check read ``sample_slot`` ahead of the input buffers.
 - Legalizing the new registers one by one scattered them over up to 300 um, and a first layout with them packed and their bits in column order missed setup by 0.159 ns in the project's timing of the routed layout. Single copies of clock buffers on different clock levels, scan wires to far chains (0.23 pF on a counter bit) and the placement's optimistic wire estimate each cost part of it. A trial that synthesized the new RTL with a late derate of 1.35 in place of 1.10 shortened the carry path from 28 to 21 cells but routed worse (-0.401 ns in the flow's terms), and was not kept.
 
+The integration notes' review of run 029 found that the slip flag, which compares ``sample_slot`` at the input buffers, lies about 670 um from the pins: the sample bus's worst setup slack fell from +1.954 to +1.015 ns, still within its budget, and the ``sample_slot`` setup arc of the timing models moved by about 1.5 ns at the slow corner. The SRAM clock pins' arrivals moved by up to 5 ps.
+
 Not run: the kit's extra DRC rules and the density rules on release 1.2's GDS.
+
+Continuous integration (``.ci/run``) passed on a fresh clone of f7e6677 with an empty HOME: 6 passed, 0 failed, in 17.6 minutes.
