@@ -67,24 +67,7 @@ reset_x: $(CHECKS)/layout.v $(CHECKS)/sim/cells.v tb/netlist/reset_x_tb.sv tb/ne
 # equivalence of the last netlist and the RTL, with scan held off
 eqcheck: $(CHECKS)/layout.v
 	tools/eqcheck/run.sh $(CHECKS)/eqcheck $< $(DESIGN_NAME) "$(RTL_FILES)" "$(SLOW_LIBS)" \
-	  $(ECO_SYNTH_DIR)/stages $(EQCHECK_WALL) $(CHECK_THREADS)
+	  $(SYNTH_DIR)/stages $(EQCHECK_WALL) $(CHECK_THREADS)
 
 # the tool-neutral name that CI calls
 equivalence: eqcheck
-
-# worst setup and hold paths through the cells that the functional ECO added,
-# at each corner, with the same scaled extraction as the clock report
-.PHONY: eco_timing
-eco_timing: $(CHECKS)/layout.id $(SDC_FILE) scripts/eco_timing.tcl scripts/load_layout.tcl $(CORNER_SPEFS)
-	@mkdir -p $(CHECKS)
-	sed -n 's/^ *- \([^ ]*\) .*/\1/p' $(RESULTS)/6_final.def | tr -d '\\' > $(CHECKS)/start_cells.txt
-	status=0; \
-	for corner in slow fast; do \
-	  libs="$(SLOW_LIBS)"; test $$corner = slow || libs="$(FAST_LIBS)"; \
-	  $(CHECK_ENV) CHECK_SPEF=$(if $(FINAL_SPEF),$(CHECKS)/final_$$corner.spef) CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
-	    CHECK_START_CELLS=$(CHECKS)/start_cells.txt CHECK_OUT=$(CHECKS)/eco_timing_$$corner \
-	    $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/eco_timing.tcl > $(CHECKS)/eco_timing_$$corner.log 2>&1 \
-	    || status=1; \
-	  grep '^ECO TIMING\|rror' $(CHECKS)/eco_timing_$$corner.log; \
-	done; \
-	exit $$status

@@ -1,7 +1,7 @@
 GATESYN ?= gatesyn
 LAYPNR ?= $(shell command -v laypnr)
 
-# synthesis: release 1.1's RTL for the flow, the RTL in rtl/ for the ECO
+# synthesis of the RTL for the flow
 define synthesis
 	mkdir -p $(1)
 	SYNTH_DIR=$(1) \
@@ -20,9 +20,6 @@ endef
 
 $(SYNTH_NETLIST): tools/synth.tcl $(FLOW_RTL_DEP) $(SDC_FILE)
 	$(call synthesis,$(SYNTH_DIR),$(FLOW_RTL_FILES))
-
-$(ECO_SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILE)
-	$(call synthesis,$(ECO_SYNTH_DIR),$(RTL_FILES))
 
 # the flow places and routes with laypnr, from the netlist above
 ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)

@@ -3,7 +3,7 @@ VIEW_THREADS ?= 4
 VIEW_RUN = $(LAYPNR) -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_LAYOUT = $(FINAL_RESULTS)/6_final.odb
 VIEW_STEM = $(VIEWS)/$(DESIGN_NAME)
-VIEW_FILES = $(addprefix $(VIEW_STEM),.lef .v _slow.sdc _fast.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_FILES = $(addprefix $(VIEW_STEM),.lef .v _slow.sdc _fast.sdc _slow.lib _fast.lib _slow.spef _fast.spef _spares.csv)
 
 .PHONY: views final_layout_changes
 views: $(VIEW_FILES)
@@ -23,6 +23,10 @@ $(VIEWS)/final_layout.id: final_layout_changes
 $(VIEW_STEM)_slow.spef $(VIEW_STEM)_fast.spef &: $(VIEWS)/final_layout.id flow/scale_spef.py
 	python3 flow/scale_spef.py $(FINAL_RESULTS)/6_final.spef --corner 1.12 $(VIEW_STEM)_slow.spef --corner 0.88 $(VIEW_STEM)_fast.spef \
 	  || (rm -f $(VIEW_STEM)_slow.spef $(VIEW_STEM)_fast.spef; false)
+
+# the spare cells' places, for a metal-only change at the top
+$(VIEW_STEM)_spares.csv: $(VIEWS)/final_layout.id scripts/spare_list.py
+	python3 scripts/spare_list.py --def $(FINAL_RESULTS)/6_final.def --out $@ || (rm -f $@; false)
 
 # abstract and netlist
 $(VIEW_STEM).lef $(VIEW_STEM).v &: $(VIEWS)/final_layout.id $(VIEW_STEM)_slow.spef tools/views/write_views.tcl
@@ -121,18 +125,16 @@ $(READBACK)/timing.txt: $(foreach corner,slow fast,$(addprefix $(READBACK)/,mode
 	  --sdc $(VIEW_STEM)_slow.sdc $(VIEW_STEM)_fast.sdc --judged slow fast --left-out '*_rst_n:hold' --tolerance 0.005 > $@.tmp 2>&1 || (cat $@.tmp; false)
 	@mv $@.tmp $@
 
-# Release 1.1's abstract, written the same way from the ECO's start layout:
-# the functional ECO keeps the outline and every pin, so the two must match.
-$(VIEWS)/release_1_1/$(DESIGN_NAME).lef: $(RESULTS)/6_final.odb tools/views/write_views.tcl
-	@mkdir -p $(VIEWS)/release_1_1
-	VIEW_LAYOUT=$< VIEW_LIBS="$(SLOW_LIBS)" VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_OUT=$(VIEWS)/release_1_1/$(DESIGN_NAME) \
-	  $(VIEW_RUN) tools/views/write_views.tcl > $(VIEWS)/release_1_1/views.log 2>&1 \
-	  || (rm -f $@; tail -20 $(VIEWS)/release_1_1/views.log; false)
+# The abstract must stay release 1.2's, which releases/ keeps as make views
+# wrote it, so that the chip top keeps its place for the block.
+RELEASED_LEF = releases/$(DESIGN_NAME)_1_2.lef
 
 .PHONY: lef_compare
-lef_compare: $(VIEW_STEM).lef $(VIEWS)/release_1_1/$(DESIGN_NAME).lef
-	@if cmp -s $^; then \
-	  echo "LEF COMPARE PASS: $(notdir $(VIEW_STEM)).lef equals release 1.1's, $$(wc -l < $<) lines"; \
+lef_compare: $(VIEW_STEM).lef $(RELEASED_LEF)
+	@grep -v '^#' $(VIEW_STEM).lef > $(VIEWS)/abstract.lef
+	@grep -v '^#' $(RELEASED_LEF) > $(VIEWS)/released_abstract.lef
+	@if cmp -s $(VIEWS)/abstract.lef $(VIEWS)/released_abstract.lef; then \
+	  echo "LEF COMPARE PASS: $(notdir $(VIEW_STEM)).lef equals release 1.2's, $$(wc -l < $(VIEWS)/abstract.lef) lines"; \
 	else \
-	  diff $^ | head -40; echo "LEF COMPARE FAIL: the abstract differs from release 1.1's"; false; \
+	  diff $(VIEWS)/released_abstract.lef $(VIEWS)/abstract.lef | head -40; echo "LEF COMPARE FAIL: the abstract differs from release 1.2's"; false; \
 	fi
