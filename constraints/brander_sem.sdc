@@ -55,6 +55,11 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports scan_mode]
 }
 
+# design rules
+# a data slew of 1.0 ns at the slow corner suits the 8 ns period; the
+# library's own limit of 2.5 ns lets a size-1 cell drive hundreds of fF
+set_max_transition 1.0 [current_design]
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -2,20 +2,15 @@ include = "signoff/brander_sem.limits.toml"
 design = "design.json"
 patience = 3
 
-# release 1.2: release 1.1's routed layout with the functional ECO; synth is
-# the netlist of the RTL in rtl/, which the equivalence check compares
 [files]
-synth = "build/flow/eco/synth/brander_sem.v"
-def = "build/flow/results/ihp-sg13g2/brander_sem/eco/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/brander_sem/eco/6_final.gds"
+synth = "build/flow/synth/brander_sem.v"
+def = "build/flow/results/ihp-sg13g2/brander_sem/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/brander_sem/base/6_final.gds"
 
-# the ECO starts from release 1.1's routed layout (run 027's DEF, which the
-# flow checks), keeps its ports, pins and outline, and moves no start cell
-[frozen]
-start = "build/flow/results/ihp-sg13g2/brander_sem/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg_bridge.counter_q*4*", "u_sample_input.slip_q*", "*_eco*"]
-reason = "the slot check's 33 registers are new clock sinks; the tree reaches them through copies of existing clock, reset and scan enable buffers (named *_eco*), on nets of the trees with room"
+# the constraints set a data slew limit of 1.0 ns in every mode, which
+# sign-off judges on every net
+[timing]
+max_slew_ns = 1.0
 
 [[mode]]
 name = "func"
