@@ -41,6 +41,7 @@ MACRO_RULES = [
 ]
 
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+SPARE_PREFIX = "spare_"
 
 failures = []
 
@@ -102,19 +103,28 @@ def check_outline(block):
     return core
 
 
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
 def check_utilization(block, core):
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = um(block, master.getWidth()) * um(block, master.getHeight())
         if master.isBlock():
             macro_area += area
+        elif is_spare(inst):
+            spare_area += area
         elif not master.getName().startswith(FILL_PREFIXES):
             cell_area += area
     core_area = um(block, core.dx()) * um(block, core.dy())
-    utilization = 100.0 * (cell_area + macro_area) / core_area
-    note(f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2, utilization {utilization:.1f}% (target {TARGET_UTILIZATION}%)")
+    design = 100.0 * (cell_area + macro_area) / core_area
+    utilization = 100.0 * (cell_area + spare_area + macro_area) / core_area
+    note(f"cells {cell_area:.0f} um2, spares {spare_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
+    note(f"utilization {utilization:.1f}% with spares, {design:.1f}% without (target {TARGET_UTILIZATION}%)")
     low, high = UTILIZATION_BAND
     if not low <= utilization <= high:
         fail(f"utilization {utilization:.1f}% outside {low} to {high}%")
@@ -287,9 +297,12 @@ def scan_loads(net):
 
 
 def check_scan(block, trace):
+    # spare flip-flops stand on no chain until a metal-only change wires them
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
+    spares = [inst for inst in flops if is_spare(inst)]
+    flops = [inst for inst in flops if not is_spare(inst)]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
-    note(f"{len(flops)} flip-flops, {len(plain)} without scan")
+    note(f"{len(flops)} flip-flops, {len(plain)} without scan, {len(spares)} spare flip-flops left out")
     if plain:
         fail(f"{len(plain)} flip-flops are not scan flip-flops (first: {plain[0]})")
     if not trace:
