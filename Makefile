@@ -15,18 +15,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 
-# Release 1.2 is release 1.1's routed layout with a functional ECO. The flow
-# builds 1.1 from its own RTL, which eco/rtl_1_2.patch taken back from rtl/
-# gives, and the ECO stage patches that layout to the RTL in rtl/.
-BASE_RTL_DIR := $(CURDIR)/build/release_1_1
-BASE_RTL_FILES := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
-FLOW_RTL_FILES ?= $(BASE_RTL_FILES)
-FLOW_RTL_DEP ?= $(BASE_RTL_DIR)/rtl.md5
-ECO_SYNTH_DIR := $(WORK_HOME)/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v
-ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco
-ECO_REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco
-FINAL_RESULTS := $(ECO_RESULTS)
+FLOW_RTL_FILES ?= $(RTL_FILES)
+FLOW_RTL_DEP ?= $(RTL_FILES)
+FINAL_RESULTS := $(RESULTS)
 
 include tools/tools.mk
 
@@ -36,19 +27,7 @@ FLOW_DONT_USE = $(shell $(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS
 STAGE_REPORT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl
 
 .PHONY: synth floorplan place cts grt route final gds flow ci early check_floorplan signoff clean_flow
-flow: gds eco
-
-# release 1.1's RTL, checked file by file; the stamp keeps its date while the
-# derived RTL stays release 1.1's, so a change in rtl/ reruns only the ECO
-$(BASE_RTL_DIR)/rtl.md5: $(RTL_FILES) eco/rtl_1_2.patch eco/rtl_1_1.md5
-	rm -rf $(BASE_RTL_DIR)/new
-	mkdir -p $(BASE_RTL_DIR)/new
-	cp -r rtl $(BASE_RTL_DIR)/new/
-	patch -R -p1 --fuzz=0 --no-backup-if-mismatch -d $(BASE_RTL_DIR)/new < eco/rtl_1_2.patch
-	cd $(BASE_RTL_DIR)/new && md5sum --check --quiet $(CURDIR)/eco/rtl_1_1.md5
-	test $$(ls $(BASE_RTL_DIR)/new/rtl | wc -l) -eq $$(wc -l < eco/rtl_1_1.md5)
-	rsync -rc --delete $(BASE_RTL_DIR)/new/rtl/ $(BASE_RTL_DIR)/rtl/
-	cmp -s eco/rtl_1_1.md5 $@ || cp eco/rtl_1_1.md5 $@
+flow: gds
 
 # synthesis
 synth: $(SYNTH_DIR)/area.txt
@@ -72,7 +51,8 @@ $(RESULTS)/2_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.json $(SDC_FILE) flow/con
 # placement
 place: $(REPORTS)/3_place_summary.txt $(WORK_HOME)/place.png
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/post_detail_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/post_global_place.tcl flow/slot_check.tcl \
+                         flow/spares.tcl flow/spares.json flow/post_detail_place.tcl
 	$(ORFS) do-place
 
 $(REPORTS)/3_place_summary.txt: $(RESULTS)/3_place.odb flow/report_timing.tcl flow/path_groups.py
@@ -149,20 +129,12 @@ route: $(REPORTS)/5_route_summary.txt
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_sizes.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb flow/eco.tcl flow/parasitics.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(REPORTS)/5_route_summary.txt: $(RESULTS)/5_route.odb flow/report_timing.tcl
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_route_timing STAGE=5_route PARASITICS=extraction
 	cat $@
-
-# the cells that the repair after routing takes up in size, written from a
-# sign-off run's setup reports: ECO_FROM names its output folder, ECO_RUN the run
-.PHONY: eco_sizes
-eco_sizes:
-	@test -n "$(ECO_RUN)" -a -d "$(ECO_FROM)/timing" || (echo "name a sign-off run: make eco_sizes ECO_FROM=build/signoff/full ECO_RUN=NNN"; false)
-	python3 scripts/eco_sizes.py $(wildcard $(ECO_FROM)/timing/*/*/setup.rpt) --liberty $(CELL_SLOW_LIB) \
-	  --dont-use $(FLOW_DONT_USE) --run $(ECO_RUN) --out flow/eco_sizes.tcl
 
 # final database, DEF, netlist and GDS
 final: $(RESULTS)/6_final.def
@@ -179,47 +151,10 @@ $(WORK_HOME)/layout.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
 	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/picture.tcl > $(REPORTS)/layout_picture.log
 
-# the functional ECO: release 1.1's routed layout, checked against run 027's
-# DEF, takes the registers that the RTL in rtl/ adds and the patch of the
-# register read data (scripts/eco_patch.py, flow/eco_patch.tcl); then the
-# flow's last steps on the patched layout
-.PHONY: eco eco_patch
-eco: $(ECO_RESULTS)/6_final.gds $(WORK_HOME)/layout_eco.png
-
-eco_patch: $(WORK_HOME)/eco/patch.tcl
-
-$(WORK_HOME)/eco/patch.tcl: $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) scripts/eco_patch.py
-	python3 scripts/eco_patch.py --new $(ECO_SYNTH_NETLIST) --old $(SYNTH_NETLIST) --out $@ > $(WORK_HOME)/eco/patch.txt
-	cat $(WORK_HOME)/eco/patch.txt
-
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.def $(WORK_HOME)/eco/patch.tcl flow/eco_patch.tcl eco/start_def.md5
-	cd $(RESULTS) && md5sum --check --quiet $(CURDIR)/eco/start_def.md5 \
-	  || { echo "eco: the start layout is not release 1.1's (run 027)"; false; }
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_4_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_4_eco_start.sdc
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PATCH=$(WORK_HOME)/eco/patch.tcl
-	grep -v '^first place' $(ECO_REPORTS)/5_4_eco.txt
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
-	$(ORFS) FLOW_VARIANT=eco do-finish
-
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco do-gds
-
-$(WORK_HOME)/layout_eco.png: $(ECO_RESULTS)/6_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen TECH_LEF_FILE=$(TECH_LEF_FILE) CELL_LEF_FILE=$(CELL_LEF_FILE) \
-	  DEF_FILE=$< IMAGE_FILE=$@ openroad -no_init -exit flow/picture.tcl > $(ECO_REPORTS)/layout_picture.log
-
-$(ECO_REPORTS)/5_route_summary.txt: $(ECO_RESULTS)/5_route.odb flow/report_timing.tcl
-	$(STAGE_REPORT) FLOW_VARIANT=eco RUN_LOG_NAME_STEM=5_route_timing STAGE=5_route PARASITICS=extraction
-	cat $@
-
-# CI: the flow through detailed routing and the ECO, each held to the
-# router's markers and the slack that signoff/pending lists
-ci: $(REPORTS)/5_route_summary.txt $(ECO_REPORTS)/5_route_summary.txt flow/check_route.py
+# CI: the flow through detailed routing, held to the router's markers and the
+# slack that signoff/pending lists
+ci: $(REPORTS)/5_route_summary.txt flow/check_route.py
 	python3 flow/check_route.py --summary $(REPORTS)/5_route_summary.txt --drc $(REPORTS)/5_route_drc.rpt --pending signoff/pending
-	python3 flow/check_route.py --summary $(ECO_REPORTS)/5_route_summary.txt --drc $(ECO_REPORTS)/5_4_eco_drc.rpt --pending signoff/pending
 
 early: $(RESULTS)/3_place.def
 	signoff run signoff/$(DESIGN_NAME).toml --early $< --out build/signoff/early
@@ -235,7 +170,7 @@ $(RESULTS)/3_place.def: $(REPORTS)/3_place_summary.txt
 # sign-off on a layout rebuilt from the RTL, then the project's own checks,
 # which run after a failed sign-off too. The sub-make has a line of its own,
 # since make -n runs every line that holds one.
-signoff: gds eco
+signoff: gds
 	@mkdir -p build/signoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/full; \
 	  echo $$? > build/signoff/full.status
@@ -246,12 +181,28 @@ signoff: gds eco
 # they take about three hours and must not share the machine's memory with
 # another sign-off run
 .PHONY: extra_drc
-extra_drc: gds eco
+extra_drc: gds
 	@mkdir -p build/signoff
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = 3/patience = 20/' \
 	  signoff/$(DESIGN_NAME).toml > build/signoff/$(DESIGN_NAME)_extra_rules.toml
 	@grep -q '^extra_rules = true' build/signoff/$(DESIGN_NAME)_extra_rules.toml || { echo "extra_drc: no extra_rules line to set"; false; }
 	signoff run build/signoff/$(DESIGN_NAME)_extra_rules.toml --only drc -j 3 --out build/signoff/extra_drc
+
+# release 1.2's [frozen] table with each exception narrowed to the cells that
+# its functional ECO added: release 1.2 rebuilt from its own commit in a
+# folder of its own, on the 8 threads that its ECO's start layout needs
+RELEASE_1_2 = f7e6677
+RELEASE_1_2_HOME = $(CURDIR)/build/release_1_2
+
+.PHONY: frozen_1_2
+frozen_1_2: releases/frozen_1_2.toml
+	rm -rf $(RELEASE_1_2_HOME)/src
+	mkdir -p $(RELEASE_1_2_HOME)/src $(RELEASE_1_2_HOME)/build
+	git archive $(RELEASE_1_2) | tar -x -C $(RELEASE_1_2_HOME)/src
+	ln -sfn $(RELEASE_1_2_HOME)/build $(RELEASE_1_2_HOME)/src/build
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_HOME)/src gds eco THREADS=8
+	cp releases/frozen_1_2.toml $(RELEASE_1_2_HOME)/src/signoff/
+	cd $(RELEASE_1_2_HOME)/src && signoff run signoff/frozen_1_2.toml --only frozen -j 4 --out build/signoff/frozen_1_2
 
 clean_flow:
 	rm -rf $(WORK_HOME)
@@ -263,6 +214,7 @@ test:
 	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench -j 4 --out build/signoff/test
 
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/proofs.mk
 include tools/checks.mk
 include tools/views.mk

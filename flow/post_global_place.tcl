@@ -17,4 +17,8 @@ foreach region [$block getRegions] {
 # the ports get their buffers only now, since a buffer made before placement
 # belongs to no fence and would have been kept out of them all
 buffer_ports
+source $::env(FLOW_DIR)/slot_check.tcl
 estimate_parasitics -placement
+
+# spare groups for later metal-only changes, fixed before any repair
+source $::env(FLOW_DIR)/spares.tcl

@@ -9,7 +9,7 @@ LAYOUT_IS_ROUTED := $(if $(filter 5 6,$(LAYOUT_STAGE)),1,0)
 CHECK_LEFS := $(TECH_LEF_FILE) $(CELL_LEF_FILE) $(ADDITIONAL_LEFS)
 
 .PHONY: checks duplicates stage_figure layout_changes unit_sizes
-checks: duplicates stage_figure
+checks: duplicates stage_figure spare_check
 
 # DOC_RUN names the run that made the layout in the build folder; with it set,
 # the duplicates report and the unit sizes write their tables into the documents
@@ -50,7 +50,7 @@ stage_figure: $(CHECKS)/stage_timing.rpt scripts/stage_figure.py
 unit_sizes: scripts/unit_sizes.py
 	@test -n "$(DOC_RUN)" || (echo "name the run that made the layout: make unit_sizes DOC_RUN=NNN"; false)
 	@mkdir -p $(CHECKS)
-	python3 scripts/unit_sizes.py --netlist $(ECO_SYNTH_NETLIST) --def $(FINAL_RESULTS)/6_final.def \
+	python3 scripts/unit_sizes.py --netlist $(SYNTH_NETLIST) --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) --run $(DOC_RUN) \
 	  --rst $(CHECKS)/unit_sizes.rst --doc doc/floorplan.rst
 

@@ -8,5 +8,4 @@ PICTURE_RUN ?= $(shell tail -n 1 runs/runs.csv | cut -d, -f1)
 pictures: scripts/pictures.py
 	@test -s $(PICTURE_DEF) || { echo "pictures: no $(PICTURE_DEF)"; exit 1; }
 	python3 scripts/pictures.py --def $(PICTURE_DEF) $(addprefix --lef ,$(CELL_LEF_FILE) $(ADDITIONAL_LEFS)) \
-	  --run $(PICTURE_RUN) --floorplan doc/layout.png --routed doc/layout_routed.png \
-	  --start $(RESULTS)/6_final.def --eco doc/layout_eco.png
+	  --run $(PICTURE_RUN) --floorplan doc/layout.png --routed doc/layout_routed.png

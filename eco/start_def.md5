@@ -1,1 +1,0 @@
-054152c87845c2d3955c3641c645252f  6_final.def
