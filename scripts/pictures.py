@@ -220,6 +220,16 @@ def history_channels(macros):
     return channels, corridor
 
 
+def band_rows(macros, die):
+    """Lane band and back end as spans of die rows: between the two rows of history RAMs, and above the upper one."""
+    history = [box for role, box in macros if role.startswith("history")]
+    lower_top = min(box.top for box in history)
+    upper_bottom = max(box.bottom for box in history)
+    upper_top = max(box.top for box in history)
+    return {"lane band": (lower_top - die.bottom, upper_bottom - die.bottom),
+            "back end": (upper_top - die.bottom, die.top - die.bottom)}
+
+
 class Canvas:
     """A layout whose layers are drawing styles, saved through a layout view."""
 
@@ -522,7 +532,9 @@ def draw_routed(design, macros, path, run, width, display_width):
         span = corridor.moved(-die.left, -die.bottom)
         rows = slice(span.bottom // bin_size, -(-span.top // bin_size))
         in_corridor = used[rows, span.left // bin_size:-(-span.right // bin_size)]
-        figures[layer] = (direction, float(used.mean()), float(used.max()), float(in_corridor.mean()))
+        bands = {name: float(used[lower // bin_size:upper // bin_size].mean()) for name, (lower, upper) in
+                 band_rows(macros, die).items()}
+        figures[layer] = (direction, float(used.mean()), float(used.max()), float(in_corridor.mean()), bands)
         level = numpy.clip((used * 10).astype(int), 0, len(DENSITY_COLOURS) - 1)
         for value in range(1, len(DENSITY_COLOURS)):
             region = db.Region()
@@ -596,9 +608,10 @@ def main():
         print(f"wrote {args.floorplan}")
     if args.routed:
         figures = draw_routed(design, macros, args.routed, args.run, args.width, 640)
-        for layer, (direction, mean, peak, in_corridor) in figures.items():
+        for layer, (direction, mean, peak, in_corridor, bands) in figures.items():
             print(f"{layer} ({direction}): {mean:.1%} of the tracks used on average, {peak:.1%} at most in 10 um, "
-                  f"{in_corridor:.1%} in the corridor")
+                  f"{in_corridor:.1%} in the corridor, "
+                  + ", ".join(f"{share:.1%} over the {band}" for band, share in bands.items()))
         print(f"wrote {args.routed}")
     if args.eco:
         if not args.start:
