@@ -19,13 +19,12 @@ CORE_MARGIN_Y = 11.34
 
 CORRIDOR_MIN = 100.0
 ROW_B_GAP = 20.16
-CAL_GAP = 80.0
+CAL_GAP = 120.0
 CAL_FRINGE = 60.0
 HALO = 10.0
 PIN_STRIP = 30.0
 PIN_STRIP_DENSITY = 50
-REGION_UTILIZATION = 0.55
-COMPARE_UTILIZATION = 0.48
+COMPARE_RATIO = 0.70
 PIN_PITCH = 0.48
 STRAP_OFFSET = 20.0
 STRAP_PITCH = 30.0
@@ -226,6 +225,9 @@ def main():
             places.append((name, x, 0.0, "MX", history_width, history_height))
         else:
             places.append((name, row_b_x[column], row_b_y, "R0", history_width, history_height))
+    # the calibration RAM's pin row faces the corridor's mouth, and with an
+    # 80 um gap its wires and the buses out of the corridor overflowed the
+    # layers along the rows there at global route (run 033)
     cal_x = (core_width - cal_width) / 2
     cal_y = back_y + CAL_GAP
     places.append((macros[CAL_RAM][0], cal_x, cal_y, "R0", cal_width, cal_height))
@@ -288,15 +290,29 @@ def main():
     def expected(unit):
         return (unit_area.get(unit, 0.0) + unit_scan.get(unit, 0.0)) * (1.0 + TREE_AND_REPAIR)
 
-    # the compare arrays of the sorters and the matrix fill their fences with
-    # their own wires, so they get more room
+    # The back end's fences and the room that they leave to its unfenced units
+    # (pair assigner, collector, event buffer) start at one fill, since fixed
+    # shares had packed the unfenced units at 88% in global placement (run 031).
+    # The compare arrays of the sorters and the matrix fill their fences with
+    # their own wires, so they get a lower fill. The calibrator's fence is set
+    # by its RAM and stays out of the sum.
+    def is_compare(unit):
+        return unit.startswith(("u_sorter", "u_matrix"))
+
+    back_units = [unit for unit in unit_area if not LANE_BAND_UNITS.match(unit) and unit not in ("u_reg_bridge", "u_calibrator")]
+    back_macro_area = sum((min(core_width, x + width + HALO) - max(0.0, x - HALO)) * (min(core_height, y + height + HALO) - max(back_y, y - HALO))
+                          for name, x, y, _, width, height in places if y >= back_y)
+    cal_place = next(place for place in places if place[0] == macros[CAL_RAM][0])
+    cal_fence = ((cal_place[4] + 2 * CAL_FRINGE) * (cal_place[2] + cal_place[5] + CAL_FRINGE - back_y)
+                 - (cal_place[4] + 2 * HALO) * (cal_place[5] + 2 * HALO))
+    back_free = core_width * back_height - back_macro_area - cal_fence
+    back_fill = sum(expected(unit) / (COMPARE_RATIO if is_compare(unit) else 1.0) for unit in back_units) / back_free
+
     def fence_area(unit):
-        share = COMPARE_UTILIZATION if unit.startswith(("u_sorter", "u_matrix")) else REGION_UTILIZATION
-        return expected(unit) / share
+        return expected(unit) / (back_fill * COMPARE_RATIO if is_compare(unit) else back_fill)
 
     regions = [("lane_band", (0.0, history_height, core_width, row_b_y),
                 [f"lane[{lane}]" for lane in range(8)] + ["u_sample_input", "u_arbiter", "u_reg_bridge"])]
-    cal_place = next(place for place in places if place[0] == macros[CAL_RAM][0])
     event_bottom = next(place for place in places if place[0] == west_event)[2]
     back_bottom = snap(back_y, ROW_HEIGHT)
     cal_top = snap(cal_place[2] + cal_place[5] + CAL_FRINGE, ROW_HEIGHT)
@@ -426,6 +442,7 @@ def main():
         "lane_area_um2": round(lane_area),
         "back_area_um2": round(back_area),
         "regions": {name: [round(value, 2) for value in box] for name, box, _ in regions},
+        "back_fill": round(back_fill, 3),
         "region_utilization": region_utilization,
         "units_um2": {unit: round(area) for unit, area in sorted(unit_area.items(), key=lambda item: -item[1])},
     }
