@@ -21,17 +21,32 @@ puts $report "routed: setup [worst_slack max] ns, hold [worst_slack min] ns, sle
 # the nets that it touched. The setup margin of 0.2 ns covers what the
 # router's timer still reads short of sign-off's on long wires, and the hold
 # margin of 0.15 ns what it reads long on paths between gated clock branches.
-global_route -start_incremental
-repair_design_helper
-repair_timing -setup_margin 0.2 -hold_margin 0.15 -repair_tns 100 \
-  {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
-if {[check_antennas]} {
-  repair_antennas
+proc repair_round {slew_margin timing} {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN) \
+    {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+  if {$timing} {
+    repair_timing -setup_margin 0.2 -hold_margin 0.15 -repair_tns 100 \
+      {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+  }
+  detailed_placement
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  }
 }
+
+repair_round $::env(SLEW_MARGIN) 1
 read_extracted_parasitics $stem
 puts $report "repaired: setup [worst_slack max] ns, hold [worst_slack min] ns, slew violations [slew_violations]"
+
+# sign-off counts the neighbours' switching, which took an event RAM input to
+# 0.647 ns against its limit of 0.595 ns where this extraction read 0.55 ns
+# (run 039), so the rerouted layout gets a second round with 30% of every
+# slew limit in hand, and the timing repair again for what its buffers cost
+repair_round 30 1
+read_extracted_parasitics $stem
+puts $report "repaired again: setup [worst_slack max] ns, hold [worst_slack min] ns, slew violations [slew_violations]"
 close $report
