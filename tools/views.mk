@@ -125,16 +125,22 @@ $(READBACK)/timing.txt: $(foreach corner,slow fast,$(addprefix $(READBACK)/,mode
 	  --sdc $(VIEW_STEM)_slow.sdc $(VIEW_STEM)_fast.sdc --judged slow fast --left-out '*_rst_n:hold' --tolerance 0.005 > $@.tmp 2>&1 || (cat $@.tmp; false)
 	@mv $@.tmp $@
 
-# The abstract must stay release 1.2's, which releases/ keeps as make views
-# wrote it, so that the chip top keeps its place for the block.
+# The abstract's outline, pins and obstructions must stay release 1.2's,
+# which releases/ keeps as make views wrote it, so that the chip top keeps its
+# place and routing for the block. The pins' antenna figures follow the
+# wiring inside the block, so they are compared apart and only counted.
 RELEASED_LEF = releases/$(DESIGN_NAME)_1_2.lef
 
 .PHONY: lef_compare
 lef_compare: $(VIEW_STEM).lef $(RELEASED_LEF)
-	@grep -v '^#' $(VIEW_STEM).lef > $(VIEWS)/abstract.lef
-	@grep -v '^#' $(RELEASED_LEF) > $(VIEWS)/released_abstract.lef
+	@grep -v '^#' $(VIEW_STEM).lef | grep -v '^ *ANTENNA' > $(VIEWS)/abstract.lef
+	@grep -v '^#' $(RELEASED_LEF) | grep -v '^ *ANTENNA' > $(VIEWS)/released_abstract.lef
+	@grep -v '^#' $(VIEW_STEM).lef > $(VIEWS)/abstract_antenna.lef
+	@grep -v '^#' $(RELEASED_LEF) > $(VIEWS)/released_abstract_antenna.lef
+	@test -s $(VIEWS)/abstract.lef -a -s $(VIEWS)/released_abstract.lef || { echo "LEF COMPARE FAIL: an abstract is empty"; false; }
 	@if cmp -s $(VIEWS)/abstract.lef $(VIEWS)/released_abstract.lef; then \
-	  echo "LEF COMPARE PASS: $(notdir $(VIEW_STEM)).lef equals release 1.2's, $$(wc -l < $(VIEWS)/abstract.lef) lines"; \
+	  echo "LEF COMPARE PASS: $(notdir $(VIEW_STEM)).lef equals release 1.2's in outline, pins and obstructions, $$(wc -l < $(VIEWS)/abstract.lef) lines;" \
+	    "$$(diff $(VIEWS)/released_abstract_antenna.lef $(VIEWS)/abstract_antenna.lef | grep -c '^>') antenna lines differ"; \
 	else \
 	  diff $(VIEWS)/released_abstract.lef $(VIEWS)/abstract.lef | head -40; echo "LEF COMPARE FAIL: the abstract differs from release 1.2's"; false; \
 	fi
