@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open, and R6 a finding on release 1.1's interface. The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open, R6 a finding on release 1.1's interface, and R7 to R14 the findings on release 1.2's layout and records that release 1.3 answers. The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - The block counts slips of ``sample_slot`` in the saturating status counter ``SLOT_SLIPS`` (interface description, Slot check), and ``ID`` reads 0x42530002. The lanes still use the slot as received. Release 1.2 makes the change as a functional ECO on release 1.1's routed layout.
      - ``slot_slips`` (single, repeated, backwards and consecutive slips, a clearing write swept over a slip, core resets, the workload's records before a late slip); every run's status counters; ``make slot_slips_proof`` (saturation, the same-edge clear, the exact count, the uncounted first sample); run 028 (release 1.2 sign-off)
+   * - R7
+     - The constraints set no data slew limit, so the library's 2.5 ns stood: release 1.1's worst setup path had a size-1 inverter driving 231 fF at a 1.45 ns slew, a stage of 1.09 ns on one edge.
+     - moderate
+     - Every mode's constraints set 1.0 ns (``set_max_transition``) and sign-off judges every net against it (``timing.max_slew_ns``); capacitance and fanout keep the library's limits (specification, Design rules).
+     - run 039 (an event RAM input 0.052 ns over its own limit at sign-off, mended by a second round of the repair after routing), run 040 (sign-off's electrical check at every corner)
+   * - R8
+     - The ECO step of the repair after routing named 13 cells, some of them the flow's own repair buffers, from run 026's sign-off, so any change before routing or another thread count stopped the flow or left the list stale.
+     - moderate
+     - The repair after routing takes its edits from the same layout's extraction alone, with 0.2 ns of setup and 0.15 ns of hold in hand; the list and its script are gone. The flow is pinned at 8 threads so that a rebuild repeats byte for byte.
+     - runs 038 and 039, and run 040 against the working checkout (the same final DEF from the working checkout and from a fresh clone)
+   * - R9
+     - The layout had no spare cells, so a metal-only change had nothing to rewire.
+     - moderate
+     - 104 spare groups on a 13 by 8 grid, about 1% of the standard-cell area, every standard cell within 200 um of one, inputs tied, outputs open, outside the chains and trees (specification, Spare cells). ``make spare_check`` reads the routed DEF, and it fails on release 1.2's.
+     - ``make spare_check`` (run 040; fails on run 029's DEF with 104 groups missing); equivalence, gate simulation, scan shift and reset simulations with the spares in (run 040)
+   * - R10
+     - Release 1.1's global route ended 3,812 tracks over the reserves, and the room that the back end's fences left to its other units was 88% full in global placement.
+     - moderate
+     - The back end's fences are sized with the room they leave at one fill, the calibration RAM stands 120 um above row B, and the reserves on Metal2 to Metal4 are lower. 167 tracks remain at the event RAMs' inner corners, where the sorted lists enter the pair assigner.
+     - runs 031 to 038 (global route of each version), run 040
+   * - R11
+     - Release 1.2's slip flag stood about 670 um from the slot pins and took the sample bus's worst setup slack from +1.954 to +1.015 ns.
+     - minor
+     - The flag, the slot registers and the gates between them are placed at the slot pins after global placement.
+     - run 040 (sample bus slack at sign-off; the models' ``sample_slot`` arcs in the integration notes)
+   * - R12
+     - Hold at the fast corner was +0.068 ns, under the flow's 0.1 ns aim, on a scan connection whose capture clock came 0.15 ns late through its clock gate; the flow's timer read that path 0.033 ns better than sign-off.
+     - minor
+     - The repair after routing aims at 0.15 ns of hold on the extracted wires, so that what the flow's timer reads too well on paths between gated branches is covered.
+     - run 040 (hold at the fast corner)
+   * - R13
+     - Release 1.2's ``[frozen]`` exception ``u_reg_bridge.counter_q*4*`` also matched start bits such as ``counter_q[0][4]``, so a moved start bit there would not have failed, and the three exceptions shared one reason.
+     - minor
+     - Each exception is narrowed to the cells that the ECO added, with its reason beside it (``releases/frozen_1_2.toml``, ``make frozen_1_2``). Later ``[frozen]`` tables name their exceptions exactly.
+     - run 030 (release 1.2 rebuilt, frozen check passed with 38 changes allowed)
+   * - R14
+     - Release 1.2's GDS never had the kit's extra DRC rules.
+     - minor
+     - ``make extra_drc`` runs them alone on each release's GDS.
+     - run 040 (extra rules on release 1.3's GDS)

@@ -205,7 +205,7 @@ The fanout of a register bit is the number of pins that it drives through buffer
 
 .. begin duplicates report
 
-Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 029's routed layout.
+Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 040's routed layout.
 
 .. list-table:: Registers duplicated for fanout
    :header-rows: 1
@@ -227,9 +227,9 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
    * - ``u_builder_back.sum_q``
      - 1
      - 400
-     - 17 to 32
+     - 17 to 33
      - 8 to 16
-     - 25 to 48
+     - 25 to 49
      - single ``sum_q``: ``u_builder_front.sum_q[124]`` to ``u_sorter_front.beats_q[71]``, 83.2% of the period, at global route, run 025, 1.342 ns
    * - ``u_builder_front.second_half_q``
      - 8
@@ -256,28 +256,28 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
      - placed path that settled it
    * - ``u_reg_bridge.cfg_write_q``
      - 1
-     - 22
-     - fanout 2, rebuffer 3, synthesis 1
+     - 19
+     - load_slew 5, max_length 2, rebuffer 2, synthesis 1
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_read_q``
      - 1
      - 7
-     - synthesis 1
+     - load_slew 1, rebuffer 1
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_addr_q``
      - 12
-     - 4 to 33
-     - eco 3, fanout 4, load_slew 18, max_cap 1, max_length 2, rebuffer 12, remap 2, synthesis 4
+     - 2 to 31
+     - hold 1, load_slew 33, max_length 10, rebuffer 14, synthesis 5
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_wdata_q``
      - 32
      - 1 to 36
-     - hold 1, load_slew 74, max_cap 1, max_length 37, rebuffer 20, synthesis 22
+     - load_slew 79, max_length 40, rebuffer 103, synthesis 22
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_sample_input.slot_q``
      - 4
-     - 11 to 23
-     - eco 1, fanout 3, load_slew 7, max_length 6, rebuffer 4, remap 2, synthesis 2
+     - 11 to 22
+     - load_slew 24, max_length 10, rebuffer 2, synthesis 3
      - ``u_sample_input.slot_q[3]`` to ``lane[6].u_lane.m_ring[0][0]``, 67.9% of the period, after placement, run 025, 2.568 ns
 
 .. end duplicates report
@@ -322,10 +322,61 @@ Register port handshake
 
 The captured address, data and direction have no reset and load only in idle, so neither reset can change them while the core uses them. The core request and ``reg_ack`` are cleared by ``cfg_rst_n`` alone. ``reg_bridge`` performs an access once for each rising edge of the synchronized request, raises its acknowledge with the read data held, and drops it when the request falls. A core reset clears the core side, which then serves a request that is still up after the reset as a new one.
 
+Design rules
+------------
+
+The constraints of every mode set a data slew limit of 1.0 ns (``set_max_transition`` on the design), and sign-off judges every net against it (``timing.max_slew_ns``). At the slow corner a stage of 1.0 ns is an eighth of the period, so no single slow edge can take a path's margin, while the library's own limit of 2.5 ns let a size-1 inverter drive 231 fF at a 1.45 ns slew on release 1.1's worst setup path. Capacitance and fanout keep the library's limits, which sign-off judges too: the cell pins' own maximum capacitance, and a fanout of 8 on every net, clocks included. No net may exceed these limits at any corner after routing, and no waiver is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - limit
+     - set by
+   * - data slew
+     - 1.0 ns, every mode and corner
+     - the constraints, ``set_max_transition 1.0``
+   * - clock slew at the registers
+     - 150 ps at the typical corner
+     - sign-off
+   * - fanout
+     - 8
+     - the library
+   * - capacitance
+     - each output pin's own limit
+     - the library
+
+The repairs before routing keep slew and load 12% clear of the limits, which is what sign-off's maximum RC adds at the slow corner. Sign-off also counts the switching of neighbouring wires, which took an event RAM input 17% above the flow's reading in run 039, so the repair after routing ends with a round that keeps 30% of every slew limit in hand on the layout's own extraction.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a later change can be made in the metal layers alone. They are set by ``flow/spares.json``, which the flow and the spare check both read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - groups
+     - 104, on a grid of 13 columns by 8 rows over the core (264.1 by 268.4 um), each moved off an SRAM, its halo or a pin strip where its grid point falls on one
+   * - reach
+     - every standard cell within 200 um of a group, measured from its centre to the nearest spare cell
+   * - content of a group
+     - 2 ``sg13g2_sdfrbpq_1``, 2 ``a22oi_1``, 2 ``inv_1``, 2 ``nand2_1``, 2 ``nor2_1``, and one each of ``a221oi_1``, ``buf_2``, ``o21ai_1``, ``a21oi_1``, ``xnor2_1``, ``nor2b_1`` and ``mux2_1``; 17 cells with 47 inputs
+   * - ties
+     - 6 ``sg13g2_tielo`` a group, each driving at most 8 spare inputs
+   * - area
+     - 315.7 um² a group, 32,833 um² in all, about 1% of the standard-cell area
+   * - names
+     - ``spare_cCC_rRR_KIND_N`` for the cells and ``spare_cCC_rRR_tie_lo_N`` for the tie nets
+
+The content follows the netlist's most used logic cells (a22oi, inv, a221oi, buf, o21ai, nand2, nor2, a21oi, xnor2 and nor2b, in that order), with the scan flip-flop with reset and a 2-input mux added. Every spare input is tied low, so the flip-flops are held in reset with their clock low and never switch, and every output is open. The spares belong to no scan chain and no clock tree, and draw leakage only. Each group stands in two abutted rows, fixed, and repair and legalization leave its cells and nets as placed.
+
 RTL freeze
 ----------
 
-The RTL was frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit, and release 1.0 was built from it. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze), and the lane band with it.
+The RTL was frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit, and release 1.0 was built from it. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze), and the lane band with it. Release 1.3 changes no RTL. It builds release 1.2's RTL through the whole flow with the design rules and spare cells above.
 
 .. list-table::
    :header-rows: 1

@@ -31,3 +31,14 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 027,2026-12-22,d0e2081,sign-off,173920,3287998,0.120,0.000,0.068,3812,0,release 1.1 run: make signoff from a clean clone with the ECO step after routing (13 cells sized up from run 026's sign-off); SIGNOFF PASS with the die_area_um2 goal met; project checks passed; stage 82.9%; sign-off WNS and hold
 028,2026-12-22,acef7b4,sign-off,174255,3293219,0.120,0.000,0.068,,0,release 1.2 first run: make signoff from a clean clone; release 1.1 rebuilt (final DEF equal to run 027's) and patched by the functional ECO (335 cells added); SIGNOFF FAIL on gatesim only (slot_slips run forbade records after a slip; netlists start memories random); project checks passed; an earlier attempt void (disk full)
 029,2026-12-22,f7e6677,sign-off,174255,3293219,0.120,0.000,0.068,,0,release 1.2 run: make signoff from a clean clone; ECO as in run 028 (335 cells added; none removed/resized/moved; 635 nets rerouted); SIGNOFF PASS with [frozen] and the die_area_um2 goal; project checks passed; views read back; abstract equal to release 1.1's; sign-off WNS and hold
+030,2026-12-22,f7e6677,frozen check,174255,3293219,,,,,0,release 1.2 rebuilt from its own commit on 8 threads (start DEF equal to run 027's); --only frozen with each exception narrowed to the ECO's cells (releases/frozen_1_2.toml): 7 of 7 passed; per-entry reason tables stop sign-off with a TypeError
+031,2026-12-22,37597c3 (working tree),route,176721,3330854,0.051,0.000,0.151,3235,0,release 1.2's RTL from synthesis: slew limit 1.0 ns (2.8k more buffers); hold margin 0.15 ns before routing (2.5k hold buffers); corner blockages moved the overflow; GPL-0302: unfenced back-end units at 88%; flow's terms
+032,2026-12-22,ea72ccd (working tree),route,,,0.051,0.000,0.151,1650,0,back end fences and the room outside them at one fill (compare arrays 0.75); unfenced units 64% in global placement; worst bins at the corridor's mouth under the calibration RAM
+033,2026-12-22,ea72ccd (working tree),global route,,,,,,1507,,compare arrays 0.70; calibration RAM 80 um (1507) or 120 um (1865) above row B; the 120 um gap removes the corridor mouth's overflow
+034,2026-12-22,ea72ccd (working tree),global route,,,,,,2070,,spares and slot check placement added (120 um gap); band under the event RAMs 70 um (2070) or 130 um (2778)
+035,2026-12-22,ea72ccd (working tree),global route,,,,,,110,,run 034's tree routed globally alone with lower reserves: 2168 (0.55/0.40/0.15) to 110 (0.40/0.30/0.10); more rip-up rounds change nothing
+036,2026-12-22,ea72ccd (working tree),placement,,,,,,,,corner blockages again: 92 fixed spares under a partial blockage stop detailed placement (DPL-0033)
+037,2026-12-22,ea72ccd (working tree),global route,,,,,,3732,,a fence for the north units over the whole band above the sorters doubles the overflow
+038,2026-12-22,ea72ccd,route,,,0.123,0.000,0.148,167,0,release 1.3 candidate on 8 threads: reserves 0.40/0.30/0.10/0.15; 167 tracks left at the event RAMs' inner corners; compare arrays at 0.75 gave 253; flow's terms
+039,2026-12-22,ea72ccd,sign-off,,,,,,167,0,release 1.3 first run: make signoff from a clean clone; final DEF equal to run 038's; SIGNOFF FAIL on electrical only (event RAM input A_DIN[15] 0.6466 ns against its 0.5952 ns limit; the flow read 0.55 ns); extra-rule DRC beside it stopped at 5 GB of free memory
+040,2026-12-22,465350a,sign-off,183903,3400182,0.056,0.000,0.121,167,0,release 1.3 run: make signoff from a clean clone; final DEF equal to the working checkout's; SIGNOFF PASS (28 passed) with the die_area_um2 goal; project checks passed (spares 104 groups; stage 82.8%; scan shift 1691 cycles); views read back; abstract's outline/pins/obstructions equal release 1.2's with 1491 antenna lines differing; setup on a clock-gate enable that the flow reads 0.21 ns better; sign-off WNS and hold
