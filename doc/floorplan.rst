@@ -1,14 +1,14 @@
 BRANDER-SEM floorplan
 =====================
 
-The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze and the lane band's height fixed at release 1.0's, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. The figures on this page are those of run 027 in ``runs/``, the release run of release 1.1, except where another run is named. Release 1.2 keeps that layout and adds the slot check by a functional ECO (Functional ECO of release 1.2, below, run 029). Release 1.0's layout was that of run 022, which its release run 024 rebuilt byte for byte. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
+The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze and the lane band's height fixed at release 1.0's, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. Release 1.3 builds release 1.2's RTL through the whole flow from synthesis, as a new base for later changes. The figures on this page are those of run 040 in ``runs/``, release 1.3's release run from commit 465350a, except where another run is named. Up to detailed routing its layout is that of run 038, the candidate built before it, and of run 039, the first release attempt from commit ea72ccd, and only the second round of the repair after routing sets it apart (Repair after routing). Release 1.2 was a functional ECO on release 1.1's layout (Release 1.2, below), and release 1.0's layout was that of run 022, which its release run 024 rebuilt byte for byte. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
-The README's picture shows run 029's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
+The README's picture shows run 040's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
 
 .. image:: layout_routed.png
    :width: 640
 
-Routing of run 029 (release 1.2) by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer. The buses between the lanes and the back end cross row B in its corridor, where they take 42.7% of the Metal4 tracks and 25.5% of the Metal2 tracks. Over the whole die the wires take 17.1% of the Metal2 tracks, 24.3% of Metal3, 19.7% of Metal4 and 21.1% of Metal5 (17.0%, 24.2%, 19.6% and 21.0% in run 027).
+Routing of run 040 (release 1.3) by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer, and the buses between the lanes and the back end cross row B in its corridor. Each layer's mean share over the lane band and over the back end is given under Routing, below.
 
 Outline
 -------
@@ -27,17 +27,17 @@ The scan swap is measured: every flip-flop of the netlist is priced at the area 
    :header-rows: 1
 
    * - quantity
-     - run 027
+     - run 040
    * - synthesized standard cells
-     - 133,208 cells, 2,512,120 um²
+     - 133,383 cells, 2,512,659 um²
    * - flip-flops
-     - 30,961
+     - 30,994
    * - scan swap
-     - 449,405 um²
+     - 449,884 um²
    * - tree and repair, 17.5%
-     - 518,267 um²
+     - 518,445 um²
    * - expected placed cells
-     - 3,479,792 um²
+     - 3,480,988 um²
    * - SRAMs
      - 1,554,894 um²
    * - core, fixed at the freeze
@@ -73,57 +73,57 @@ Until the RTL was frozen, the outline followed each synthesis. At the freeze it 
      - 3,437.28 x 2,158.38 um, 7,418,956 um²
      - 3,453.60 x 2,169.72 um, 7,493,345 um²
 
-The outline fixed at the freeze is the second, ``CORE_SIZE`` = 3433.44 2147.04, a die of 7,493,345 um², since the cells after routing are the ones that must fit. The rows of four history RAMs fit it (they need 2,882.28 um with the corridor). With the sorters and the matrix fenced at 45% density, the front sorter's fence was wider than its side of the back end at every 1.6:1 core narrower than 3,480 um, so for this outline the compare fences are sized to 48%.
+The outline fixed at the freeze is the second, ``CORE_SIZE`` = 3433.44 2147.04, a die of 7,493,345 um², since the cells after routing are the ones that must fit. The rows of four history RAMs fit it (they need 2,882.28 um with the corridor). With the sorters and the matrix fenced at 45% density, the front sorter's fence was wider than its side of the back end at every 1.6:1 core narrower than 3,480 um, so for this outline the compare fences were sized to 48% until release 1.3, which sizes every fence of the back end from one fill (Placement fences).
 
-Run 022 was the first layout in the fixed outline, and run 027 is release 1.1's. After routing, run 027's cells fill 65.7% of the core by the project's floorplan check, and the worst stage of the lanes, sorters and matrix uses 82.9% of the period (into the matrix). Its global route left 3,812 tracks above the reserved share, against 1,961 in run 022 and 2,552 in run 021, and the repair after routing brought setup from -0.639 to +0.121 ns in the flow's terms.
+Run 022 was the first layout in the fixed outline, run 027 was release 1.1's, and run 040 is release 1.3's. After routing, run 040's cells fill 67.2% of the core by the project's floorplan check, or 66.8% without the spare cells, and the worst stage of the lanes, sorters and matrix uses 82.8% of the period (lane 6's history RAM read into its capture register). Its global route left 167 tracks above the reserved share, against 3,812 in run 027, 1,961 in run 022 and 2,552 in run 021, with lower reserves than those runs had (Routing), and the repair after routing brought setup from -0.466 to +0.123 ns in the flow's terms. Run 040 passed the whole sign-off.
 
 Cells against the plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The plan estimated about 94,000 cells at synthesis and about 16,000 more from the clock tree, the scan-enable and reset trees, repair and hold cells, which is the requirements' estimate of about 110,000 cells as placed. Run 027 has 133,208 standard cells at synthesis and 173,920 after routing, 58% above that estimate. The design was neither padded nor cut to approach it, and at 8 clusters a side synthesis saved only 4.1% (run 007). The outline never rested on the estimate. Until the freeze it followed the measured area by the rule above, and at the freeze it was fixed from the measured area after routing.
+The plan estimated about 94,000 cells at synthesis and about 16,000 more from the clock tree, the scan-enable and reset trees, repair and hold cells, which is the requirements' estimate of about 110,000 cells as placed. Run 040 has 133,383 standard cells at synthesis and 183,903 after routing, 67% above that estimate. The design was neither padded nor cut to approach it, and at 8 clusters a side synthesis saved only 4.1% (run 007). The outline never rested on the estimate. Until the freeze it followed the measured area by the rule above, and at the freeze it was fixed from the measured area after routing.
 
-Both counts are of standard cells. The synthesized count is every cell instance of the synthesized netlist except the 11 SRAMs, as the floorplan script and sign-off's ``synth_cells`` count it. The routed count is every instance of the final layout except the fill cells and the SRAMs, as the flow's final report (``finish__design__instance__count__stdcell``) and sign-off's ``placed_cells`` count it, so it includes the tie cells and antenna diodes. The kit's cell library has no tap cell, so the layout has none. The tables below take both counts apart unit by unit and reconcile them.
+Both counts are of standard cells. The synthesized count is every cell instance of the synthesized netlist except the 11 SRAMs, as the floorplan script and sign-off's ``synth_cells`` count it. The routed count is every instance of the final layout except the fill cells and the SRAMs, as the flow's final report (``finish__design__instance__count__stdcell``) and sign-off's ``placed_cells`` count it, so it includes the tie cells, the antenna diodes and the spare cells. The kit's cell library has no tap cell, so the layout has none. The tables below take both counts apart unit by unit and reconcile them.
 
 .. begin unit_sizes
 
-Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesized netlist and the final DEF of run 027. Areas are the cells' LEF outlines.
+Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesized netlist and the final DEF of run 040. Areas are the cells' LEF outlines.
 
 .. list-table:: Cells against the plan's estimate
    :header-rows: 1
 
    * - part
      - plan (cells)
-     - run 027 (cells)
+     - run 040 (cells)
    * - eight lanes
      - 46,000
-     - 48,936
+     - 48,805
    * - arbiter, calibrator, collector
      - 7,000
-     - 6,894
+     - 6,942
    * - cluster builders
      - 5,000
-     - 24,399
+     - 24,706
    * - sorters
      - 10,000
-     - 16,844
+     - 16,857
    * - matrix
      - 20,000
-     - 20,505
+     - 20,347
    * - assigner, buffer, counter, register port
      - 6,000
-     - 13,698
+     - 13,872
    * - sample input, reset synchronizers, between units
      -
-     - 1,932
+     - 1,854
    * - synthesized
      - about 94,000
-     - 133,208
+     - 133,383
    * - added after synthesis, less the cells that the flow removed
      - about 16,000
-     - 40,712
+     - 50,520
    * - placed
      - about 110,000
-     - 173,920 after routing
+     - 183,903 after routing
 
 .. list-table:: Cells, flip-flops and area by unit
    :header-rows: 1
@@ -136,208 +136,208 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - flip-flops
      - area (um²)
    * - lanes, all eight
-     - 48,936
+     - 48,805
      - 18,344
-     - 1,182,187
-     - 46,345
+     - 1,180,926
+     - 46,416
      - 18,344
-     - 1,426,955
+     - 1,429,337
    * - sample input
-     - 117
-     - 117
-     - 5,732
-     - 117
-     - 117
-     - 7,434
+     - 128
+     - 118
+     - 5,891
+     - 128
+     - 118
+     - 7,650
    * - hit arbiter
-     - 10
-     - 3
-     - 207
      - 9
      - 3
-     - 240
+     - 203
+     - 9
+     - 3
+     - 245
    * - calibrator
-     - 1,866
+     - 1,913
      - 293
-     - 29,836
-     - 1,726
+     - 30,075
+     - 1,775
      - 293
-     - 32,864
+     - 33,238
    * - time counter
-     - 188
+     - 190
      - 48
-     - 3,710
-     - 186
+     - 3,703
+     - 181
      - 48
-     - 4,378
+     - 4,313
    * - window collector
-     - 5,018
+     - 5,020
      - 2,830
-     - 159,413
-     - 4,591
+     - 159,381
+     - 4,606
      - 2,830
-     - 197,252
+     - 197,915
    * - front cluster builder
-     - 12,218
+     - 12,354
      - 1,922
-     - 193,408
-     - 11,497
+     - 194,183
+     - 11,764
      - 1,922
-     - 215,219
+     - 217,262
    * - back cluster builder
-     - 12,181
+     - 12,352
      - 1,922
-     - 193,223
-     - 11,518
+     - 194,264
+     - 11,882
      - 1,922
-     - 215,398
+     - 218,603
    * - front sorter
-     - 8,353
+     - 8,396
      - 508
-     - 103,798
-     - 7,080
+     - 104,038
+     - 7,218
      - 508
-     - 100,414
+     - 101,361
    * - back sorter
-     - 8,491
+     - 8,461
      - 507
-     - 105,170
-     - 7,073
+     - 104,714
+     - 7,142
      - 507
-     - 100,229
+     - 101,236
    * - match matrix
-     - 20,505
+     - 20,347
      - 770
-     - 248,841
-     - 10,670
+     - 247,446
+     - 10,924
      - 770
-     - 152,560
+     - 157,570
    * - pair assigner
-     - 8,202
+     - 8,204
      - 2,359
-     - 169,256
-     - 7,603
+     - 169,343
+     - 7,639
      - 2,359
-     - 198,330
+     - 199,022
    * - event buffer
-     - 3,630
+     - 3,639
      - 936
-     - 69,780
-     - 3,239
+     - 69,771
+     - 3,262
      - 936
-     - 79,883
+     - 80,289
    * - register port and bridge
-     - 1,678
-     - 396
-     - 31,480
-     - 1,542
-     - 396
-     - 36,070
+     - 1,839
+     - 428
+     - 34,439
+     - 1,682
+     - 428
+     - 39,378
    * - reset synchronizers
      - 6
      - 6
      - 294
      - 6
      - 6
-     - 383
+     - 385
    * - between units (synthesis cells outside every unit)
-     - 1,809
+     - 1,720
      - 0
-     - 15,785
-     - 540
+     - 13,987
+     - 562
      - 0
-     - 3,948
+     - 4,249
    * - added: clock tree
      - 0
      - 0
      - 0
-     - 5,464
+     - 5,281
      - 0
-     - 93,814
+     - 93,589
    * - added: scan-enable tree
      - 0
      - 0
      - 0
-     - 6,613
+     - 5,868
      - 0
-     - 50,477
+     - 43,107
    * - added: reset trees
      - 0
      - 0
      - 0
-     - 1,455
+     - 1,201
      - 0
-     - 12,057
+     - 9,712
    * - added: port buffers
      - 0
      - 0
      - 0
      - 303
      - 0
-     - 2,286
+     - 2,386
    * - added: fanout, slew, capacitance and wire-length repair
      - 0
      - 0
      - 0
-     - 14,001
+     - 12,528
      - 0
-     - 105,110
+     - 101,351
    * - added: timing repair, buffers and inverters
      - 0
      - 0
      - 0
-     - 11,360
+     - 14,407
      - 0
-     - 71,672
+     - 98,366
    * - added: timing repair, rebuilt logic
      - 0
      - 0
      - 0
-     - 10,228
+     - 8,785
      - 0
-     - 99,420
+     - 85,770
    * - added: hold buffers
      - 0
      - 0
      - 0
-     - 4,705
+     - 11,861
      - 0
-     - 37,703
+     - 96,887
    * - added: tie cells
      - 0
      - 0
      - 0
-     - 6,049
+     - 6,703
      - 0
-     - 43,901
+     - 48,648
    * - added: antenna diodes
      - 0
      - 0
      - 0
+     - 2
      - 0
-     - 0
-     - 0
+     - 11
    * - added: unassigned
      - 0
      - 0
      - 0
-     - 0
-     - 0
-     - 0
+     - 1,768
+     - 208
+     - 28,305
    * - standard cells
-     - 133,208
-     - 30,961
-     - 2,512,120
-     - 173,920
-     - 30,961
-     - 3,287,998
+     - 133,383
+     - 30,994
+     - 2,512,659
+     - 183,903
+     - 31,202
+     - 3,400,182
    * - not counted: fill cells
      - 0
      - 0
      - 0
-     - 219,186
+     - 217,750
      - 0
-     - 2,137,022
+     - 2,024,838
    * - not counted: tap cells
      - 0
      - 0
@@ -364,61 +364,61 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - flip-flops
      - area (um²)
    * - lane 0
-     - 6,120
+     - 6,132
      - 2,293
-     - 147,719
-     - 5,810
+     - 147,689
+     - 5,831
      - 2,293
-     - 178,421
+     - 178,796
    * - lane 1
-     - 6,122
+     - 6,098
      - 2,293
-     - 147,926
-     - 5,778
+     - 147,565
+     - 5,801
      - 2,293
-     - 178,232
+     - 178,727
    * - lane 2
+     - 6,102
+     - 2,293
+     - 147,620
+     - 5,814
+     - 2,293
+     - 178,898
+   * - lane 3
+     - 6,062
+     - 2,293
+     - 147,353
+     - 5,801
+     - 2,293
+     - 178,631
+   * - lane 4
      - 6,115
      - 2,293
-     - 147,774
-     - 5,775
+     - 147,643
+     - 5,806
      - 2,293
-     - 178,236
-   * - lane 3
-     - 6,108
-     - 2,293
-     - 147,781
-     - 5,781
-     - 2,293
-     - 178,308
-   * - lane 4
-     - 6,145
-     - 2,293
-     - 147,982
-     - 5,829
-     - 2,293
-     - 178,577
+     - 178,502
    * - lane 5
-     - 6,096
+     - 6,092
      - 2,293
-     - 147,609
-     - 5,776
+     - 147,716
+     - 5,786
      - 2,293
-     - 178,310
+     - 178,659
    * - lane 6
-     - 6,116
+     - 6,109
      - 2,293
-     - 147,765
-     - 5,799
+     - 147,710
+     - 5,795
      - 2,293
-     - 178,432
+     - 178,688
    * - lane 7
-     - 6,114
+     - 6,095
      - 2,293
      - 147,630
-     - 5,797
+     - 5,782
      - 2,293
-     - 178,439
+     - 178,435
 
 .. list-table:: Cell counts
    :header-rows: 1
@@ -427,36 +427,36 @@ Generated by ``scripts/unit_sizes.py`` (``make unit_sizes``) from the synthesize
      - synthesis
      - after routing
    * - standard cells of the synthesized netlist
-     - 133,208
+     - 133,383
      -
    * - removed by the flow: buffers and inverters
      -
-     - -14,137
+     - -13,544
    * - removed by the flow: other cells, mostly logic that the timing repair rebuilt
      -
-     - -5,329
+     - -4,643
    * - kept under their synthesized names
      -
-     - 113,742
+     - 115,196
    * - added by the flow
      -
-     - 60,178
+     - 68,707
    * - standard cells
-     - 133,208
-     - 173,920
+     - 133,383
+     - 183,903
    * - fill and tap cells
      - 0
-     - 219,186
+     - 217,750
    * - SRAM macros
      - 11
      - 11
    * - all instances
-     - 133,219
-     - 393,117
+     - 133,394
+     - 401,664
 
 .. end unit_sizes
 
-A unit's cells after routing are those that keep its synthesized names. Every flip-flop is then a scan flip-flop and many cells are resized, so the areas grow. The flow takes out the buffers and inverters that synthesis placed and buffers the nets itself, and its timing repair rebuilds logic cones, so most units keep fewer cells under their own names than they had at synthesis. The cells that the flow adds stand on rows of their own, sorted by the names that the flow gives them, their cell type and the pins they drive. The scan-enable tree is every added buffer between the ``scan_en`` port and the scan-enable pins of the flip-flops and clock gates. The reset trees are the added buffers between each reset source (a reset port, or the gate after a reset synchronizer) and the reset pins, while the tie cells that hold the reset pins of registers without a reset count as tie cells. The clock tree holds the register trees of both clocks, the SRAM clock tree and the buffers that hold back the register tree. The cells between units are those that synthesis placed outside every unit's module, mostly buffers and inverters, half of them on the nets from the builders to the sorters and the assigner. Most of the cells added after synthesis are repair cells for fanout, slew, capacitance, wire length and timing, rather than the trees that the plan sized.
+A unit's cells after routing are those that keep its synthesized names. Every flip-flop is then a scan flip-flop and many cells are resized, so the areas grow. The flow takes out the buffers and inverters that synthesis placed and buffers the nets itself, and its timing repair rebuilds logic cones, so most units keep fewer cells under their own names than they had at synthesis. The cells that the flow adds stand on rows of their own, sorted by the names that the flow gives them, their cell type and the pins they drive. The scan-enable tree is every added buffer between the ``scan_en`` port and the scan-enable pins of the flip-flops and clock gates. The reset trees are the added buffers between each reset source (a reset port, or the gate after a reset synchronizer) and the reset pins, while the tie cells that hold the reset pins of registers without a reset count as tie cells. The clock tree holds the register trees of both clocks, the SRAM clock tree and the buffers that hold back the register tree. The 1,768 spare logic cells and flip-flops stand on the row of unassigned cells, and their 624 tie cells count with the tie cells. The cells between units are those that synthesis placed outside every unit's module, mostly buffers and inverters, half of them on the nets from the builders to the sorters and the assigner. Most of the cells added after synthesis are repair cells for fanout, slew, capacitance, wire length and timing, rather than the trees that the plan sized.
 
 What sets the size of each large unit:
 
@@ -507,14 +507,14 @@ Bands
      - 955.3
      - ``cal_ram`` and calibrator at the corridor's mouth, builders and sorters (front west, back east), matrix at the centre, collector and assigner round them; the two ``event_ram`` in the north-west and north-east corners, R0, pins facing south
 
-The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,188,125 um² at synthesis, and the back end the other 1,323,995 um².
+The lane band and the back end share the height left by the two RAM rows in proportion to their cell area, after the back end's RAMs and halos are taken off its share, so that both bands start at the same density. The lane band holds the lanes, ``sample_input`` and ``hit_arbiter``, 1,187,020 um² at synthesis in run 040, and the back end the other 1,325,639 um².
 
 Since release 1.1 the lane band is no longer derived on each run. Like the outline, it is fixed at release 1.0's height, 752.22 um (``LANE_BAND`` in the flow settings), which keeps row B and the calibration RAM where they were. Release 1.1's register bridge, which the rule counts in the back end's share, has 336 fewer flip-flops, so the rule would give 756.00 um, one row more. The back end would then be one row shorter, and the back sorter's fence would come out 3.84 um wider than its side of the back end, where the script stops.
 
 Lane band (DR6)
 ~~~~~~~~~~~~~~~
 
-The lanes hold 18,344 flip-flops and the sample input 117. As scan flip-flops of 63.5 um² they alone take 1.17 mm², 45% of the band's 2.58 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 69% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 752.22 um tall, the height that release 1.0's measured areas gave.
+The lanes hold 18,344 flip-flops and the sample input 118 (run 040). As scan flip-flops of 63.5 um² they alone take 1.17 mm², 45% of the band's 2.58 mm². With the band's other cells, their scan swap and the 17.5% allowance the lane band is expected at 69% after repair. The plan's band of about 680 um would have been over 75% full, so the band is 752.22 um tall, the height that release 1.0's measured areas gave.
 
 SRAMs
 -----
@@ -541,7 +541,7 @@ SRAMs
      - RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um
      - R0
      - 1,508.16
-     - 1,270.08
+     - 1,311.66
    * - ``u_event_buffer.reader[0].u_ram.u_macro``
      - RM_IHPSG13_1P_512x64_c2_bm_bist, 784.48 x 191.34 um
      - R0
@@ -553,17 +553,29 @@ SRAMs
      - 2,648.64
      - 1,954.26
 
-The macros' signal pins all lie on their bottom edge on Metal2, so they are placed R0 or MX only, with the pins facing the logic that they serve. The script reads every macro's size and pin row from its LEF file and refuses a macro whose signal pins are not on the bottom edge. The calibration RAM stands 79 um above row B, over the corridor, which leaves room at the corridor's mouth for the calibrator's capture registers and multiplier. The event RAMs are flush with the north edge and the west and east edges. The places in the table include the moves of up to 15 um that keep the RAMs' sides clear of the TopMetal1 straps (see the power grid).
+The macros' signal pins all lie on their bottom edge on Metal2, so they are placed R0 or MX only, with the pins facing the logic that they serve. The script reads every macro's size and pin row from its LEF file and refuses a macro whose signal pins are not on the bottom edge. The calibration RAM stands 120 um above row B, over the corridor, which leaves room at the corridor's mouth for the calibrator's capture registers and multiplier. Its pin row faces row B, so its own wires meet the buses that leave the corridor there. With a gap of 80 um, the global route of run 032 had its worst spot below the RAM, 85 tracks over the reserves in one 50 um square on the layers along the rows. With 120 um that spot had no overflow at all (run 033), while the rest of the overflow moved from run to run elsewhere in the back end. The event RAMs are flush with the north edge and the west and east edges. The places in the table include the moves of up to 15 um that keep the RAMs' sides clear of the TopMetal1 straps (see the power grid).
 
 Channels and keep-outs
 ----------------------
 
 Every SRAM has a hard placement blockage 10 um wide all round, so no cell stands within 10 um of a macro. The space between neighbouring RAMs of a row, and between the outer RAMs and the core's edge, carries routing and the pins' wires, and gets a soft blockage: global placement keeps cells out of it, while buffers and repair cells may still be legalized there. In front of every RAM's pin row, beyond its halo, a strip 30 um deep has a partial blockage that holds cells to 50% density, which keeps room for the wires into the pins. The macros block Metal1 to Metal4, so only Metal5 crosses them.
 
+No other blockage is drawn. Partial blockages that held the cells to 40% in two boxes of 520 by 270 um at the event RAMs' inner corners moved the overflow of global routing to their edges and into the matrix rather than removing it (run 031), and with the spare groups in place they put 92 fixed spare cells under a blockage, where detailed placement refused them (run 036). The spare groups keep out of every SRAM's halo and pin strip (Spare groups, below).
+
 Placement fences
 ----------------
 
-Global placement alone has each unit of the plan held in a fence. The placer keeps a fence's cells inside it and all other cells outside, and it adds no buffers while the fences stand (``GPL_KEEP_OVERFLOW`` = 0), since a new buffer belongs to no fence. After global placement the fences are removed and the ports get their buffers, so that repair, the clock tree and legalization are free to place every cell anywhere. A fence is sized from its units' expected area after repair: to 55% for the builders and the calibrator, and to 48% for the sorters and the matrix, whose arrays of 25-bit compares fill their fences with their own wires (run 012, 45% until the freeze).
+Global placement alone has each unit of the plan held in a fence. The placer keeps a fence's cells inside it and all other cells outside, and it adds no buffers while the fences stand (``GPL_KEEP_OVERFLOW`` = 0), since a new buffer belongs to no fence. After global placement the fences are removed and the ports get their buffers, so that repair, the clock tree and legalization are free to place every cell anywhere.
+
+A fence is sized from its units' expected area after repair, their synthesized area with the scan swap and the 17.5% allowance (Outline). The lane band's fence is the band itself. In the back end the fences and the room that they leave to the units without a fence start at one fill, ``back_fill``, with the compare arrays of the sorters and the matrix at 0.70 of it, because those arrays fill their fences with their own wires (run 012):
+
+.. code-block:: text
+
+   free area = back end - its RAMs with their halos - calibrator's fence
+   back_fill = (sum of expected areas, the sorters' and the matrix's / 0.70) / free area
+   fence     = expected area / back_fill,   sorters and matrix: expected area / (0.70 x back_fill)
+
+The sum takes every unit of the back end except the calibrator, whose fence is set by its RAM: it reaches 60 um round the RAM and down to the back end's lower edge. The matrix takes a centre column from the calibrator's fence up to the event RAMs, at least as wide as the calibrator's. The builders take the full width of their sides above row B, and the sorters stand on the builders against the centre column.
 
 .. list-table::
    :header-rows: 1
@@ -575,35 +587,102 @@ Global placement alone has each unit of the plan held in a fence. The placer kee
    * - lane band
      - the eight lanes, ``u_sample_input``, ``u_arbiter``, ``u_reg_bridge``
      - 0, 219.77 to 3,433.44, 971.99
-     - 69%
+     - 69.3%
    * - calibrator
      - ``u_calibrator``, round its RAM at the corridor's mouth
-     - 1,448.16, 1,190.70 to 1,984.80, 1,447.74
-     - 54%
+     - 1,448.16, 1,190.70 to 1,984.80, 1,489.32
+     - 41.6%
    * - matrix
      - ``u_matrix``, the back end's centre column
-     - 1,088.64, 1,447.74 to 2,344.80, 1,954.26
-     - 48%
+     - 1,041.60, 1,489.32 to 2,391.84, 1,954.26
+     - 48.4%
    * - front builder
      - ``u_builder_front``
-     - 0, 1,190.70 to 1,088.64, 1,625.40
-     - 56%
+     - 0, 1,190.70 to 1,041.60, 1,553.58
+     - 70.8%
    * - front sorter
      - ``u_sorter_front``
-     - 29.76, 1,625.40 to 1,088.64, 1,882.44
-     - 48%
+     - 218.88, 1,553.58 to 1,041.60, 1,882.44
+     - 48.4%
    * - back builder
      - ``u_builder_back``
-     - 2,344.80, 1,190.70 to 3,433.44, 1,625.40
-     - 56%
+     - 2,391.84, 1,190.70 to 3,433.44, 1,553.58
+     - 70.8%
    * - back sorter
      - ``u_sorter_back``
-     - 2,344.80, 1,625.40 to 3,416.64, 1,882.44
-     - 48%
+     - 2,391.84, 1,553.58 to 3,219.36, 1,882.44
+     - 48.4%
 
-The back end's fences follow its units' synthesized areas on every run, so release 1.1's netlist moved them from where release 1.0 had them. The matrix grew 3.84 um wider, 1.92 um on each side, which moved the inner edges of the builders and the sorters by as much, and the sorters' own areas moved their outer edges by 3.84 um (front) and 2.88 um (back). The lane band's and the calibrator's fences did not move.
+In run 040 ``back_fill`` is 0.691 (``floorplan.json``), so the sorters and the matrix are sized to 0.484. The builders come out at 0.708 because the halos of row B's RAMs reach into their boxes.
 
-The sorters stop 70 um short of the event RAMs, which leaves a band for the event buffer's wires into the RAMs' pins (run 013). The collector, the assigner, the event buffer, the time counter and the register port have no fence and take the rest of the back end: the collector's strip table lies above the builders, each half by its own side, and the assigner and event buffer along the north edge. The lane band's fence keeps the lanes of row B out of the back end and the back end's units out of the lane band, which had put several hundred needless nets across row B (run 010).
+Until release 1.2 the fences were sized at fixed shares, 48% for the sorters and the matrix and 55% for the builders and the calibrator. In run 031, the first build of release 1.2's RTL from synthesis, global placement filled those fences to 38 to 54%, and the room that they left to the units without a fence was 88% full, far above the placer's target of 0.65:
+
+.. code-block:: text
+
+   [INFO GPL-0014] Region name: top-level.
+   [INFO GPL-0019] Utilization:                    87.715 %
+   [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+   Automatically adjusting to uniform density 0.8800.
+
+Every net into the strip between the event RAMs, which holds the pair assigner and the event buffer, then crossed the fences' crowded edges. With one fill and the compare arrays at 0.75 of it, that room fell to 64% and the placer kept its target, and the global route's overflow halved, from 3,235 to 1,650 tracks over the reserves (run 032). At 0.70 it came to 1,507 (run 033), and a build of run 038's layout with 0.75 ended with 253 tracks against 167. Against release 1.1 the builders' fences end 72 um lower, the sorters' are about 240 um narrower and 72 um taller, and the matrix's is 94 um wider.
+
+The sorters stop 70 um short of the event RAMs, which leaves a band for the event buffer's wires into the RAMs' pins (run 013). A band of 130 um made the sorters shorter and wider and the overflow worse (run 034). The collector, the assigner, the event buffer, the time counter and the register port have no fence and take the rest of the back end: the room at the west and east ends of the sorters, the band above them and the strip between the event RAMs. A fence that held the assigner, the event buffer, the register port and the time counter in the whole band above the sorters doubled the overflow (run 037). The lane band's fence keeps the lanes of row B out of the back end and the back end's units out of the lane band, which had put several hundred needless nets across row B (run 010).
+
+Slot check placement
+~~~~~~~~~~~~~~~~~~~~
+
+The slot check's flag ``u_sample_input.slip_q`` compares ``sample_slot`` with the slot taken at the edge before, so its path starts at the slot pins. Placed for its loads, it stood about 670 um from the pins in release 1.2 and lengthened the sample bus's port paths. After global placement and the scan stitching, ``flow/slot_check.tcl`` finds the flag's fan-in cone within ``sample_input`` up to its registers and moves it with the slot registers ``slot_q``, 19 cells in run 040, to (1,688, 11) um in the die, the lowest row under the ``sample_slot`` pins, before legalization. In run 040 the flag stands at (1,691.5, 45.4) um in the die.
+
+Spare groups
+------------
+
+The block carries spare cells for later changes in the metal layers alone (specification, Spare cells). After global placement and the slot check's move, ``flow/spares.tcl`` places 104 groups on a grid of 13 columns by 8 rows over the core, at a pitch of 264.1 by 268.4 um, each centred on its grid point. A group is 17 spare cells and 6 ``sg13g2_tielo`` cells in two abutted rows, its cells fixed and marked so that repair and legalization leave them and their nets as placed. The 208 spare flip-flops belong to no scan chain and no clock tree.
+
+A group may not overlap an SRAM, its halo, a hard blockage or the pin strip in front of an SRAM. Where its grid point falls on one, the group goes to the nearest place at which it touches that keep-out's edge or the core's. Soft blockages and the other partial ones do not count, since the port buffers in the channels of row A need spares within reach too. Thirty groups moved in run 040, by the figures of the flow's placement log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid row
+     - core y of the grid points (um)
+     - groups moved
+     - by (um)
+     - off
+   * - ``r00``
+     - 134.2
+     - 12, all but the one in row A's middle channel
+     - 12.5 to 128.5
+     - the history RAMs of row A
+   * - ``r03``
+     - 939.3
+     - 12, all but the one in row B's corridor
+     - 15.1
+     - the pin strips of row B
+   * - ``r07``
+     - 2,012.9
+     - 6, columns 0 to 2 and 10 to 12
+     - 105.8
+     - the event RAMs
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spare check
+   * - groups
+     - 104 of 104
+   * - spare cells, tie cells included
+     - 2,392
+   * - area
+     - 32,833 um², 0.97% of the 3,400,182 um² of standard cells
+   * - largest move off a grid point, group centre
+     - 130.5 um (``c02_r00``)
+   * - worst distance from a standard cell to a spare
+     - 175.7 um (``u_builder_front._19411_``)
+   * - standard cells farther than 200 um from a spare
+     - 0
+
+The figures come from ``make spare_check`` (``scripts/check_spares.py``) on run 040's routed DEF. The check reads the routed DEF against ``flow/spares.json``. It fails unless every group is there in full, every spare input is on a tie net, no spare output has a load, no spare is on a clock or scan net, and every standard cell lies within 200 um of a spare. It fails on release 1.2's routed DEF, which has none of the groups. The spares and the slot check's move added about 200 tracks to the global route's overflow (run 034). The spare list for a metal-only change is a hand-off view (integration notes, Spare list).
 
 Pins
 ----
@@ -673,19 +752,54 @@ The rails join the TopMetal1 straps by via stacks, and the Metal5 straps join th
 Routing
 -------
 
-Signals use Metal1 to Metal5, Metal1 for the cells' own pins and the global router Metal2 to Metal5. Every routing layer has tracks at 0.48 um across and 0.42 um along the rows, on the cells' grid. The placer's congestion estimate reserves 0.3 of every layer. For global routing the reserve is 0.55 on Metal2, 0.4 on Metal3 and 0.15 on Metal4 and Metal5. A crowded Metal2 slows detailed routing most, so it keeps the largest share; with 0.65 and 0.5 the global route of run 010 left 6,885 tracks above the reserved share, and with 0.5 and 0.35 the route crowded more of the die past what detailed routing fills (run 013).
+Signals use Metal1 to Metal5, Metal1 for the cells' own pins and the global router Metal2 to Metal5. Every routing layer has tracks at 0.48 um across and 0.42 um along the rows, on the cells' grid. The placer's congestion estimate reserves 0.3 of every layer. For global routing the reserve is 0.40 on Metal2, 0.30 on Metal3, 0.10 on Metal4 and 0.15 on Metal5.
+
+Until release 1.2 the reserves were 0.55, 0.40, 0.15 and 0.15. They were set in runs 010 and 013 to keep a slower detailed router off a crowded Metal2 and Metal3. The detailed router of this flow finishes in under a minute with no marker, and it had cleared run 027's 3,812 tracks of overflow as well. Run 035 took the placed and clock-tree layout of run 034 through global routing alone with lower reserves, and the overflow fell from 2,168 tracks at the old reserves to 110 at 0.40, 0.30 and 0.10. More rounds of rip-up changed nothing, since the router stops once a round gains nothing. The global route of run 040, like those of runs 038 and 039, ended with 167 tracks over the reserves (64 on Metal2, 24 on Metal3, 56 on Metal4 and 23 on Metal5), all at the event RAMs' inner corners, with 1.0% of the die above what detailed routing can fill. Detailed routing left no marker.
+
+The 167 tracks stay where the sorted lists enter the pair assigner. The assigner takes a snapshot of both sorted lists, 400 bits of sums and 320 of upper energies a side besides the strips and indices, and its registers and their 16-way selects stand in the strip between the event RAMs. The nets from each sorter turn north at the RAM's corner, where the RAMs block Metal2 to Metal4, and 101 bits of ``front_sum_q`` alone crossed the west corner's worst bins in run 035. Removing this overflow needs the sorted lists to reach the assigner along more than two corners, which no placement change gave (runs 034 and 037).
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of tracks used
+     - run 029, lane band
+     - run 029, back end
+     - run 040, lane band
+     - run 040, back end
+   * - Metal2
+     - 17.1%
+     - 24.3%
+     - 17.4%
+     - 21.2%
+   * - Metal3
+     - 18.6%
+     - 40.2%
+     - 21.5%
+     - 38.1%
+   * - Metal4
+     - 13.7%
+     - 32.3%
+     - 12.3%
+     - 35.5%
+   * - Metal5
+     - 13.1%
+     - 37.2%
+     - 12.2%
+     - 39.2%
+
+The back end holds the same wires as in release 1.2, so its mean use changed little, and what changed is where its cells stand. Over the whole die Metal2 to Metal5 carry 15.6, 24.4, 20.9 and 21.7% of their tracks. In row B's corridor, which every bus between the lane band and the back end crosses, Metal4 carries 54.9% and Metal2 18.6%, while Metal3 and Metal5, which run along the rows, carry 4.5 and 4.7%. The shares are those of the routed pictures of run 040 (``make pictures``).
 
 Antennas are repaired after global routing and again after detailed routing. The rows are filled with ``sg13g2_fill_1`` to ``_8``, without decap cells, whose Metal1 breaks the spacing rule next to the rails.
 
 Scan
 ----
 
-After the floorplan every plain flip-flop is replaced by its scan twin with its scan enable on ``scan_en``. This is done before the power grid is built. After global placement the flip-flops are stitched by place into 20 chains: chain 0 holds the 85 flip-flops clocked by ``cfg_clk``, and chains 1 to 19 split the ``core_clk`` flip-flops into bands of equal count from south to north, each running east along the lower half of its band and back west along the upper half, so that both ends lie by its pins. No chain ends on the first stage of a synchronizer. ``scan_en`` and the resets get buffer trees from the placement repair, under the fanout limit of 8.
+After the floorplan every plain flip-flop is replaced by its scan twin with its scan enable on ``scan_en``. This is done before the power grid is built. After global placement the flip-flops are stitched by place into 20 chains: chain 0 holds the 85 flip-flops clocked by ``cfg_clk``, and chains 1 to 19 split the ``core_clk`` flip-flops into bands of equal count from south to north, each running east along the lower half of its band and back west along the upper half, so that both ends lie by its pins. No chain ends on the first stage of a synchronizer. The spare flip-flops are placed after the stitching and join no chain. ``scan_en`` and the resets get buffer trees from the placement repair, under the fanout limit of 8.
 
 Clock tree
 ----------
 
-The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, the kit's fanout limit, from ``sg13g2_buf_4``, ``_8`` and ``_16``. No buffer distance is set, since the tree builder buffers long wires itself and a set distance only added levels (run 008). Clock gates are balanced with the rest of the tree. The table gives run 027's trees as the tree builder reported them.
+The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, the kit's fanout limit, from ``sg13g2_buf_4``, ``_8`` and ``_16``. No buffer distance is set, since the tree builder buffers long wires itself and a set distance only added levels (run 008). Clock gates are balanced with the rest of the tree. The table gives run 040's trees as the tree builder reported them, on the placement's estimated wires.
 
 .. list-table::
    :header-rows: 1
@@ -696,20 +810,20 @@ The ``core_clk`` register tree is built with leaf clusters of at most 8 sinks, t
      - levels
      - latency at slow (ns)
    * - ``core_clk`` registers
-     - 30,876
-     - 5,412
+     - 30,909
+     - 5,230
      - 11 to 13
-     - 2.06 to 2.22
+     - 2.05 to 2.21
    * - ``cfg_clk`` registers
      - 85
-     - 18
+     - 21
      - 4
-     - 0.61 to 0.62
+     - 0.62
    * - SRAM clock pins
      - 19
-     - 30
+     - 26
      - 5
-     - 1.02 to 1.06
+     - 1.04 to 1.08
 
 After the tree the clocks are propagated and the constraints are read again, so that the port budgets count from the registers' mean arrival, and setup and hold are repaired with a hold margin of 0.1 ns, which the SRAMs' inputs need.
 
@@ -722,7 +836,7 @@ A history RAM read takes about 7.3 ns to its capture register with the derate an
 2. A buffer at the clock port drives a net of their own, on which a tree of its own is built. That tree shares only the clock port with the register tree. Hanging the RAMs from the register tree instead gave leads from 0.17 to 1.13 ns, since that tree spends its latency low down (run 008).
 3. The lead of each SRAM is its pin's late arrival less the mean early arrival of the registers within 200 um, at the slow corner, because the derates act on both trees' whole lengths. Until every lead is at least 1.0 ns, an ``sg13g2_buf_4`` is put ahead of the register tree's root.
 
-In run 027 three buffers held back the register tree, and the leads came to 1.105 to 1.178 ns on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
+In run 040 three buffers held back the register tree, and the leads came to 1.074 ns (lane 6's RAM) to 1.134 ns (the calibration RAM and the west event RAM) on the placement's estimated wires. The read stages take the lead, and the RAMs' inputs give it up from a setup slack of several nanoseconds.
 
 Stage margin
 ~~~~~~~~~~~~
@@ -732,22 +846,44 @@ No register-to-register stage that ends in a lane, a sorter or the matrix may us
 Margins
 ~~~~~~~
 
-Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88 times it, since the kit's extraction rules are nominal only. On the matrix's longest stage that made 0.45 ns of difference to the flow's nominal timing (run 016). Once the layout is routed, the flow therefore writes a copy of the extracted SPEF file for each corner with the capacitance scaled the same way, and times on those; the result agrees with sign-off's within 0.05 ns on short wires. The repairs before routing work on estimated wires, so they aim at a setup slack of 0.3 ns and keep load and slew 12% clear of their limits, and wires longer than 800 um get repeaters after placement, since on such wires the router's timer reads the far end's slew well under sign-off's (run 018). The repair after routing aims at 0.2 ns for the same reason. Hold is repaired with a margin of 0.1 ns throughout.
+Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast corner at 0.88 times it, since the kit's extraction rules are nominal only. On the matrix's longest stage that made 0.45 ns of difference to the flow's nominal timing (run 016). Once the layout is routed, the flow therefore writes a copy of the extracted SPEF file for each corner with the capacitance scaled the same way, and times on those; the result agrees with sign-off's within 0.05 ns on short wires. The repairs before routing work on estimated wires, so they aim at a setup slack of 0.3 ns and keep load and slew 12% clear of their limits, and wires longer than 800 um get repeaters after placement, since on such wires the router's timer reads the far end's slew well under sign-off's (run 018). The repair after routing aims at 0.2 ns for the same reason. Hold is repaired with a margin of 0.1 ns until routing and 0.15 ns after it. A hold margin of 0.15 ns before routing cost about 2,500 hold buffers after the clock tree in run 031 and was not kept.
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-Once the layout is routed, its wires are extracted and timed at both corners. Where setup falls under 0.2 ns or hold under 0.1 ns, load, slew and timing are repaired on the extracted wires. The cells that ``flow/eco_sizes.tcl`` lists are then taken up in size, the changed cells are legalized, and only the nets that the repair touched are routed again, before the rows are filled. The list holds the slow stages of the paths that sign-off's timer reads slower than the router's, by more than the 0.2 ns margin. ``scripts/eco_sizes.py`` wrote it from run 026's sign-off setup reports, taking every stage of 0.3 ns or more on a path with less than 0.1 ns of slack one drive size up, or two sizes up from 0.8 ns. That gave 13 cells, 10 of them of size 1. While the list is not empty the repair runs whatever the slack, and the flow stops if a listed cell is missing or is not of the type that the list names. Some of the cells are the flow's own repair buffers, whose names follow the thread count, so the flow must run on 8 threads. In run 027 routing left -0.639 ns of setup in the flow's terms, that is with the stage margin. The repair brought setup to +0.121 ns, short of its aim, and hold to +0.101 ns, and detailed routing left no marker. At sign-off the layout met setup by 0.120 ns at the slow corner and hold by 0.068 ns at the fast corner. The layout of run 019, which the repair left at -0.070 ns, met setup by 0.031 ns and hold by 0.087 ns at sign-off.
+Once the layout is routed, its wires are extracted and timed at both corners with the capacitance scaled as sign-off scales it (Margins). Load and slew are repaired with 12% of each limit in hand, then setup with a margin of 0.2 ns and hold with a margin of 0.15 ns, all on those extracted wires. The changed cells are legalized, only the nets that the repair touched are routed again, antenna faults are mended, and the wires are extracted once more. A second round then repeats the same steps on the new extraction with 30% of every slew limit in hand, before the rows are filled. The setup margin covers what the router's timer still reads short of sign-off's on long wires, and the hold margin what it reads better than sign-off on paths between gated clock branches. Release 1.1's worst hold path, a scan connection whose capture clock came 0.15 ns late through its clock gate, met the flow's 0.1 ns but only 0.068 ns at sign-off (run 027).
 
-Functional ECO of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The second round is there because sign-off counts the switching of neighbouring wires on slew and the flow's timer does not. In run 039, the first release attempt, which had the first round alone, sign-off read 0.647 ns at an event RAM's data input (``u_event_buffer.reader[1].u_ram.u_macro/A_DIN[15]``) against the RAM's own limit of 0.595 ns at the slow corner, where the flow had read 0.55 ns. In run 040 the second round found 91 slew violations against the limits less 30% and 37 nets into or over the SRAMs that needed sharper edges, and mended them with 74 buffers and 80 resized cells. Those buffers took hold down to +0.127 ns, so the round's timing repair then resized 13 cells for setup and added 4,056 hold buffers, which brought hold back to +0.148 ns. Without that timing repair hold ended at +0.125 ns on run 039's layout, under its margin, so the round keeps it.
 
-Release 1.2 adds the slot check (interface description, Slot check) to release 1.1's routed layout without moving any of its cells. The flow first builds release 1.1 from its own RTL, which ``eco/rtl_1_2.patch`` taken back from ``rtl/`` gives (checked file by file against ``eco/rtl_1_1.md5``), and the ECO starts only from a final DEF whose MD5 is run 027's. ``scripts/eco_patch.py`` compares the netlist of the RTL in ``rtl/`` with release 1.1's. It takes the 33 registers that only the new netlist has, with their fan-in cones (136 cells) up to registers and ports that both netlists hold, and writes a patch of 45 cells at the inputs of the 32 bits of ``u_reg_bridge.rdata_q``, whose own cone spans the read multiplexer of every lane. The patch ORs the counter into the read data at address 0x014 and changes the two low bits of ``ID``. Bit 0 takes, at address 0x000, the OR of the lanes' and the calibrator's read registers, as the RTL does, because the equivalence check takes their state as free. ``flow/eco_patch.tcl`` applies the patch to the routed database in these steps:
+The repair takes its edits from the layout's own extraction and nothing from an earlier run. Until release 1.2 it also took a list of cells up in size, written from run 026's sign-off reports, and since the list named some of the flow's own repair buffers, whose names follow the thread count and every stage before routing, any change upstream left it stale. The list is gone. The flow runs on 8 threads (``THREADS`` in the Makefile) so that a rebuild repeats byte for byte. Run 039 on a fresh clone gave run 038's final DEF, and run 040 on a fresh clone gave that of a build of commit 465350a in the working checkout.
 
-1. The fill cells are removed and every start cell is locked. New cells read ports after the ports' input buffers.
-2. A scan flip-flop needs a free gap of 16.8 um in a row, and round the register bridge such gaps lie about one in 1,000 um², so legalizing the new registers one by one spread them over 300 um. Each unit's new registers are therefore put into the gaps round one centre, chosen within 300 um of their connections' mean where enough gaps lie close together, with the counter's bits in row order. The cone cells are then placed at the weighted mean of their connections and legalized.
-3. The new registers join the clock, reset and scan enable trees eight at a time. A net of the tree that has room takes a group. Otherwise the net's driver is copied beside the group, on the net above it. The counter's four copies of a leaf clock buffer all hang on one net of the leaf buffers' level, so that the counter's bits share their latency with each other and with their neighbours.
-4. Each new register goes into the nearest ``core_clk`` chain, with no more than eight added to any one chain. A chain that reached a far register had hung 0.23 pF on a counter bit and cost its carry path 0.5 ns.
-5. Only the patch's cells and nets may change in the repair. Load, slew and timing are repaired on the placement's estimate, the patch's nets are routed incrementally, and up to two rounds of repair on the extracted wires follow. The counter's carry path runs through 28 cells in the gaps that release 1.1 left, and its routed wires read about 0.15 ns slower than the estimate. The rows are filled again last.
+.. list-table::
+   :header-rows: 1
 
-In run 029 the ECO added 335 cells to release 1.1's 173,920: the 33 registers, 165 cells of the cones and the read patch, 124 repair buffers and 13 copies of tree buffers. It removed, resized and moved none. The counter's registers lie round (1,454.6, 880.4) um and the slip flag's centre was chosen at (1,566.8, 673.4) um, both in the die, and the patch rerouted 635 nets. Chains 7 to 12 took the new scan flip-flops, so the longest chain holds 1,634 flip-flops. The first round of repair on the routed wires took the counter's carry path from -0.031 ns to positive slack in the flow's terms. At sign-off the worst setup and hold paths were release 1.1's own, at +0.120 and +0.068 ns. Utilization after the ECO is 65.8%. The rest of this page describes release 1.1's layout (run 027), which the ECO keeps.
+   * - figure, flow's terms
+     - routed
+     - after the first round
+     - after the second round
+   * - setup, slow corner
+     - -0.466 ns
+     - +0.123 ns
+     - +0.123 ns
+   * - hold, fast corner
+     - +0.065 ns
+     - +0.148 ns
+     - +0.148 ns
+   * - slew violations
+     - 2
+     - 0
+     - 0
+   * - buffers added
+     -
+     - 8, and 6,705 hold buffers
+     - 74, and 4,056 hold buffers
+
+The table is the repair's report in run 040, with the stage margin on the lanes, sorters and matrix. In the first round the load and slew repair also resized 15 cells, the setup repair 334 (324 of them up) and the hold repair 9. After either round setup ended 0.077 ns short of its aim and hold 0.002 ns short, and detailed routing left no marker. The second round added 4,130 cells, which took the standard cells from 179,773 in run 039 to 183,903. At sign-off run 040 met setup by 0.056 ns at the slow corner, on the enable of a clock gate in the window collector, and hold by 0.121 ns at the fast corner (run 039: 0.050 and 0.120 ns). No pin exceeded its slew limit at any corner, and the worst at the slow corner was 0.758 ns against 1.0 ns, at a data input of the pair assigner (``u_assigner.back_sum_q[211]``).
+
+Release 1.2
+-----------
+
+Release 1.2 was a functional ECO on release 1.1's routed layout (run 027). It added the slot check (interface description, Slot check) as 335 new cells without removing, resizing or moving any of release 1.1's, and rerouted 635 nets. It is built from commit f7e6677, its release run is run 029, and run 030 rebuilt it from that commit to check its ``[frozen]`` table with each exception narrowed. This page at commit ef134ed describes release 1.1's layout and the ECO's steps.

@@ -1,37 +1,40 @@
 Integration notes
 =================
 
-BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page are release 1.2's, from its release run 029 and the project's own checks on it (``make checks check_floorplan``). Release 1.1's figures are in this page at commit c9717bb, and release 1.0's at commit 1debec4. Coordinates are in the die, with the origin at its south-west corner.
+BRANDER-SEM is delivered as one flat hard macro for the chip top. The ADC array abuts its south edge and the readout serializer sits north of it. The die is 3,453.60 by 2,169.72 um, fixed at the RTL freeze. The figures on this page are release 1.3's. They come from run 040, its release run, built from commit 465350a, and from the project's own checks that ``make signoff`` ran after it (``make checks check_floorplan``). Run 039, the first attempt at release 1.3, failed sign-off on the slew at one SRAM input and led to a second round of the repair after routing (BRANDER-SEM floorplan, Repair after routing). Release 1.2's figures are in this page at commit ef134ed, release 1.1's at commit c9717bb, and release 1.0's at commit 1debec4. Coordinates are in the die, with the origin at its south-west corner.
 
-Release 1.2 for a top that has integrated release 1.1
+Release 1.3 for a top that has integrated release 1.2
 -----------------------------------------------------
 
-Release 1.2 adds the slot check (BRANDER-SEM interface, Slot check) to release 1.1's routed layout by a functional ECO (BRANDER-SEM floorplan, Functional ECO of release 1.2). In run 029 the ECO added 335 cells, among them 33 scan flip-flops, and rerouted 635 nets. It removed, resized and moved none of release 1.1's cells. Sign-off's ``[frozen]`` table found no change to the ports, the pins, the pin order or the outline. A top that holds release 1.1 therefore keeps its floorplan and its routing to the block, and replaces every other view.
+Release 1.3 has release 1.2's RTL and registers. It is built again through the whole flow from synthesis, as a new base for later changes, with a data slew limit of 1.0 ns on every net (BRANDER-SEM specification, Design rules), 104 groups of spare cells for changes in the metal layers alone (BRANDER-SEM specification, Spare cells), the slot check placed at its pins, and a new placement of the back end (BRANDER-SEM floorplan). Every cell inside the block is placed and routed again, while the outline and the pins stay as they were. Run 040's routed DEF gives each of the 310 pins, the two supply pins included, the name, direction, layer and shapes that release 1.2's abstract gives it. ``make lef_compare`` holds the abstract's outline, pins and obstructions to release 1.2's line for line and counts the antenna lines apart. On release 1.3 the 3,366 lines of outline, pins and obstructions are equal, and 1,491 antenna lines differ. A top that holds release 1.2 therefore keeps its floorplan and its routing to the block. The antenna lines give each pin the areas of the wires inside the block, and these follow the new routing (release 1.3 routes ``cfg_clk`` to its buffer on Metal2 and Metal3 alone, where release 1.2's abstract gives it Metal4 and Metal5 area), so the top must read release 1.3's abstract for its antenna check.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - release 1.2
+     - release 1.3
      - reason
    * - LEF abstract
-     - kept
-     - ``make lef_compare`` found release 1.2's abstract equal, line for line, to release 1.1's, written in the same way from the layout that the ECO starts from (5,579 lines, run 029)
+     - kept for placement and routing
+     - outline, pins and obstructions as in release 1.2's (``releases/brander_sem_1_2.lef``), with each pin's antenna areas from the new routing
    * - extracted netlist
      - replaced
-     - 174,266 instances in place of 173,931, with the new flip-flops in scan chains 7 to 12
+     - a new netlist: the routed DEF holds 183,914 instances besides the fill cells, 2,392 of them spare cells, and every scan chain is stitched anew
    * - GDS
      - replaced
-     - new cells and wires inside the block, in the same outline and pin shapes
+     - every cell and wire inside the block is new, in the same outline and pin shapes
    * - Liberty, slow and fast
      - replaced
-     - the setup arc of ``sample_slot`` moved, because the slot check compares the slot before it is registered
+     - every arc comes from the new layout
    * - SPEF, slow and fast
      - replaced
-     - 635 nets rerouted
+     - every net is routed again
    * - SDC, slow and fast
      - replaced
      - they name registers inside the block, so they go with the netlist view
+   * - spare list
+     - new
+     - the spare cells' places, for a change in the metal layers alone (Spare list, below)
 
 The table lists what a top, its timing and its tests can see of the change.
 
@@ -41,32 +44,77 @@ The table lists what a top, its timing and its tests can see of the change.
    * - figure
      - release 1.1 (run 027)
      - release 1.2 (run 029)
-   * - ``ID`` (0x000)
-     - 0x42530001
-     - 0x42530002
-   * - ``SLOT_SLIPS`` (0x014)
-     - none, reads 0
-     - sample slot slips, saturating, cleared by a write
-   * - flip-flops in chains 7 to 12
-     - 1,625 each
-     - 1,626, 1,627, 1,633, 1,634, 1,634 and 1,629
-   * - longest chain, shift cycles to load it
-     - 1,626
-     - 1,634
-   * - shift simulation through all 20 chains
-     - 1,690 cycles
-     - 1,698 cycles
-   * - ``sample_slot`` setup in the slow and fast models
-     - -0.925 ns, -0.428 ns
-     - +0.580 ns, +0.060 ns
+     - release 1.3 (run 040)
    * - setup slack of the sample bus row, func, slow corner
      - +1.954 ns
      - +1.015 ns
+     - +2.111 ns
+   * - setup slack of ``sample_slot`` alone, func, slow corner
+     -
+     - +1.015 ns
+     - +2.493 ns
+   * - ``sample_slot`` setup in the slow and fast models
+     - -0.925 ns, -0.428 ns
+     - +0.580 ns, +0.060 ns
+     - -0.911 ns, -0.383 ns
+   * - flip-flops in chains 1 to 19
+     - 1,625 or 1,626
+     - 1,625 to 1,634
+     - 1,626 or 1,627
+   * - longest chain, shift cycles to load it
+     - 1,626
+     - 1,634
+     - 1,627
+   * - shift simulation through all 20 chains
+     - 1,690 cycles
+     - 1,698 cycles
+     - 1,691 cycles
    * - power on the workload, typical corner
      - 217.6 mW
      - 217.9 mW
+     - 219.2 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.085%, 0.044%
+     - 0.085%, 0.044%
+     - 0.052%, 0.044%
+   * - data slew limit
+     - the library's, 2.5 ns
+     - the library's, 2.5 ns
+     - 1.0 ns
+   * - spare cells
+     - none
+     - none
+     - 2,392 in 104 groups
 
-The new register and the ``ID`` value are specified in the interface description (BRANDER-SEM interface, Register map and Slot check). Software that checks ``ID`` must accept the new value, and scan patterns written for release 1.1's chains do not fit release 1.2's. From run 027 to run 029 the other ports' figures in the views' read-back moved by 1 ps or less, and the mean clock arrivals by less than 2 ps (Clocks, below).
+The slot check's flag now stands by the slot pins (BRANDER-SEM floorplan, Slot check placement), so the sample bus row is set by ``sample_data`` again and ``sample_slot`` has about 1.5 ns more setup slack than in release 1.2. The timing models' ``sample_slot`` setup arcs, which the flag's place in release 1.2 had moved by about 1.5 ns, are back within 0.05 ns of release 1.1's. The table gives the worst of the four bits, as the views' read-back measures it with sign-off's driver on the port. The register map, ``ID`` (0x42530002) and every behaviour at the ports are release 1.2's. Scan patterns written for release 1.2's chains do not fit release 1.3's, since every chain is stitched anew. Every port's slack and the clock arrivals moved with the new layout (Clocks and Port budgets, below). The mean ``core_clk`` arrival at the slow corner fell from 2.516 to 2.502 ns.
+
+Spare list
+~~~~~~~~~~
+
+``build/views/brander_sem_spares.csv`` lists every spare cell of the routed layout, one a line after a comment line that names its generator (``scripts/spare_list.py``), with the columns below. The 104 groups stand on a grid of 13 by 8 over the core, so every standard cell lies within 200 um of a spare (175.7 um at worst in run 040). Each group holds two scan flip-flops with reset (``sg13g2_sdfrbpq_1``), 15 logic cells and 6 tie cells (BRANDER-SEM specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``instance``
+     - the cell's name, ``spare_cCC_rRR_KIND_N``
+   * - ``master``
+     - its library cell
+   * - ``group``
+     - its group, ``cCC_rRR`` by column and row of the grid
+   * - ``x_um``, ``y_um``
+     - the cell's lower-left corner in the die
+   * - ``orientation``
+     - its orientation in the row
+
+Every spare input is tied low through the group's ``sg13g2_tielo`` cells, each of which drives at most 8 inputs on a net ``spare_cCC_rRR_tie_lo_N``, and every spare output is open. A change in the metal layers picks a spare of the needed function within reach of the logic that it joins. It cuts the inputs that it uses off their tie net and connects them, and connects the spare's output. The inputs that it leaves unused keep their ties, and so do the other spares of the group. A spare flip-flop also needs its ``CLK`` on a leaf net of the ``core_clk`` tree that has room under the fanout limit of 8 and its ``RESET_B`` on a reset net in place of the tie. It then still lies outside every scan chain, and a metal change can give it a place in a chain only by rewiring that chain, which changes the chain's length. The changed layout must be signed off again and its views written anew.
+
+Release 1.2 for a top that has integrated release 1.1
+-----------------------------------------------------
+
+Release 1.2 added the slot check (BRANDER-SEM interface, Slot check) to release 1.1's routed layout by a functional ECO. In run 029 the ECO added 335 cells, among them 33 scan flip-flops, and rerouted 635 nets, and it removed, resized and moved none of release 1.1's cells. Its abstract equals release 1.1's line for line, so a top that held release 1.1 kept its floorplan and its routing to the block and replaced every other view. ``ID`` (0x000) reads 0x42530002 in place of 0x42530001, and ``SLOT_SLIPS`` (0x014), which read 0, counts the sample slot slips, saturating and cleared by a write (BRANDER-SEM interface, Register map and Slot check). Software that checks ``ID`` must accept the new value. The new flip-flops went into chains 7 to 12, so the longest chain grew from 1,626 to 1,634 flip-flops.
 
 Views
 -----
@@ -85,24 +133,27 @@ Views
      - ``make views``
    * - GDS
      - the top's GDS merge
-     - ``make eco``
+     - ``make gds``
    * - extracted netlist and SPEF
      - flat timing of the top with the block's parasitics
      - ``make views``
    * - SDC, slow and fast
      - the block's own constraints in the functional mode at each corner, for the top's budgets
      - ``make views``, from ``constraints/brander_sem.sdc``
+   * - spare list (CSV)
+     - changes in the metal layers alone (Spare list, above)
+     - ``make views``, by ``scripts/spare_list.py``
 
-``make views`` writes them into ``build/views`` from the routed database of the ECO, after ``make eco``, and ``make views_check`` reads them back as the top reads them. The read-back is described in ``runs/`` (run 023, hand-off views read back). In the read-back of run 029's views the abstract matched the routed DEF and the GDS in outline and in every pin's name, direction, layer and place, with each pin left open in the obstructions, and the netlist view held the routed DEF's instances less the fill cells. The timing models came within 2.4 ps of flat timing of the netlist view at the slow corner and within 1.3 ps at the fast corner, so the top can rely on them to 5 ps.
+``make views`` writes them into ``build/views`` from the routed database, after ``make gds``, and ``make views_check`` reads them back as the top reads them. The read-back is described in ``runs/`` (run 023, hand-off views read back). It holds the abstract to the routed DEF and the GDS in outline and in every pin's name, direction, layer and place, with each pin left open in the obstructions, the netlist view to the routed DEF's instances less the fill cells, and each timing model to flat timing of the netlist view at its own corner within 5 ps. Release 1.3's models came within 2.7 ps of flat timing at the slow corner and within 1.2 ps at the fast corner (run 040), against 2.4 and 1.3 ps for release 1.2's (run 029).
 
 That accuracy holds only if the top derates the block's instance like any other cell (``set_timing_derate -cell_delay``, 5%), because the models' clock-to-output arcs carry no derate of their own. The models leave out the bounds of the crossings between ``cfg_clk`` and ``core_clk`` inside the block, which the writer drops with a warning and which only the block's sign-off covers. In place of the resets' 8.0 ns bound they give plain recovery checks, ``core_rst_n`` against ``cfg_clk`` too, and no removal arcs, so a top that drives the resets from another clock must bound or cut those arcs itself. They give no arcs for ``scan_en`` and ``scan_mode`` and no shift mode.
 
-An SDC view is written for each corner in a session of its own, since the port budgets count from the clock arrivals of the corner that is loaded. Its port budgets name registers inside the block, so it loads only with the netlist view. Read with the views alone, each gave the same 614 slacks as the block's own constraints at its corner, within 0.5 ps (run 029). A top that reads only the abstract and the models takes the clocks and budgets from this page.
+An SDC view is written for each corner in a session of its own, since the port budgets count from the clock arrivals of the corner that is loaded. Its port budgets name registers inside the block, so it loads only with the netlist view. Read with the views alone, release 1.3's SDC views gave the same 614 slacks as the block's own constraints at each corner, within 0.5 ps (run 040). A top that reads only the abstract and the models takes the clocks and budgets from this page.
 
 Pins
 ----
 
-The signal pins lie on the south, north and west edges, and none on the east edge. Every pin is a rectangle at the die's edge, 0.2 um along the edge and 0.72 um deep. The table is taken from run 029's routed DEF, whose pin section is byte for byte that of release 1.1 (run 027).
+The signal pins lie on the south, north and west edges, and none on the east edge. Every pin is a rectangle at the die's edge, 0.2 um along the edge and 0.72 um deep. The table is taken from run 040's routed DEF, which gives every pin the name, direction, layer and shape that release 1.2's abstract gives it.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +199,12 @@ The signal pins lie on the south, north and west edges, and none on the east edg
      - Metal3
      - y 1,847.16 to 1,945.86
 
-That makes 119 pins on the south edge, 147 on the north edge and 42 on the west edge, 308 signal pins in all, besides the supply pins (see Power). The south pins stand in the channels between the history RAMs of row A, and the north pins in the gap between the two event RAMs (BRANDER-SEM floorplan, Pins). The order within each group is written by the floorplan script (``flow/floorplan.py``). Every signal port meets a buffer before any logic (sign-off, run 029).
+That makes 119 pins on the south edge, 147 on the north edge and 42 on the west edge, 308 signal pins in all, besides the supply pins (see Power). The south pins stand in the channels between the history RAMs of row A, and the north pins in the gap between the two event RAMs (BRANDER-SEM floorplan, Pins). The order within each group is written by the floorplan script (``flow/floorplan.py``). Every signal port meets a buffer before any logic (sign-off, run 040).
 
 Clocks
 ------
 
-``core_clk`` (8.0 ns in the functional mode, 50 ns in the shift mode) and ``cfg_clk`` (50 ns in both) are asynchronous to each other. Each tree starts at its own pin. ``core_clk`` also drives a separate tree that clocks the 19 SRAM clock pins about 1 ns ahead of the registers round them (BRANDER-SEM floorplan, SRAM clock lead). The insertion delays below are those of the project's clock report (``make clock_report``) on run 029's routed layout. The report times the flow's extraction with its capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off scales its own.
+``core_clk`` (8.0 ns in the functional mode, 50 ns in the shift mode) and ``cfg_clk`` (50 ns in both) are asynchronous to each other. Each tree starts at its own pin. ``core_clk`` also drives a separate tree that clocks the 19 SRAM clock pins about 1 ns ahead of the registers round them (BRANDER-SEM floorplan, SRAM clock lead). The insertion delays below are those of the project's clock report (``make clock_report``) on run 040's routed layout. The report times the flow's extraction with its capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, as sign-off scales its own.
 
 .. list-table::
    :header-rows: 1
@@ -168,42 +219,42 @@ Clocks
    * - ``core_clk``
      - slow (1.08 V, 125 C)
      - 30,909
-     - 2.403
-     - 2.562
-     - 2.785
-     - 0.382
+     - 2.392
+     - 2.553
+     - 2.738
+     - 0.346
    * - ``core_clk``
      - fast (1.32 V, -40 C)
      - 30,909
-     - 1.010
-     - 1.065
-     - 1.137
-     - 0.126
+     - 1.004
+     - 1.055
+     - 1.124
+     - 0.120
    * - ``cfg_clk``
      - slow
      - 85
-     - 0.633
-     - 0.641
-     - 0.644
-     - 0.011
+     - 0.642
+     - 0.652
+     - 0.654
+     - 0.012
    * - ``cfg_clk``
      - fast
      - 85
-     - 0.267
-     - 0.269
+     - 0.268
      - 0.271
-     - 0.004
+     - 0.274
+     - 0.006
 
-The SRAM clock pins get ``core_clk`` 1.105 to 1.198 ns after the pin at the slow corner and 0.463 to 0.489 ns at the fast one (clock report, run 029).
+The SRAM clock pins get ``core_clk`` 1.086 to 1.232 ns after the pin at the slow corner and 0.452 to 0.490 ns at the fast one (clock report). The spare flip-flops have no clock (Spare list).
 
-The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Sign-off's own extraction puts that mean at 2.516 ns (slow), 1.608 ns (typical, 1.20 V, 25 C) and 1.099 ns (fast) for ``core_clk``, and at 0.627, 0.400 and 0.273 ns for ``cfg_clk``, with every register on a port path within 0.146 ns of it (run 029). The top must therefore time the registers that exchange data with the block against these arrivals at each corner. Note that the ``core_clk`` arrival moves by 1.417 ns between the slow and the fast corner.
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. Sign-off's own extraction puts that mean at 2.502 ns (slow), 1.596 ns (typical, 1.20 V, 25 C) and 1.087 ns (fast) for ``core_clk``, and at 0.638, 0.410 and 0.282 ns for ``cfg_clk`` (run 040). The clock report puts every register on a port path within 0.149 ns of the mean at the slow corner. The top must therefore time the registers that exchange data with the block against these arrivals at each corner. Note that the ``core_clk`` arrival moves by 1.415 ns between the slow and the fast corner.
 
 Port budgets
 ------------
 
 Each budget is a delay outside the block, counted from the mean clock arrival at the block's registers. The time left inside is the period less that delay, and the block's own path fits in it with the 0.25 ns setup uncertainty and a 5% derate. The least delay outside is 0 ns each way, with 0.05 ns of hold uncertainty, so an input must hold until the clock edge reaches the block's registers, and an output holds at least until then. The functional ports' budgets are the specification's, and the project's sign-off configuration keeps them in the shift mode too. The scan ports have a fifth of their clock's period outside each way. Sign-off drives every input from an ``sg13g2_buf_2`` and loads every output with 20 fF, so a top that differs must time the ports with its own drivers and loads.
 
-The slack is sign-off's for run 029, the worst over the ports of each row. Setup is worst at the slow corner and hold at the fast one, and hold is the same in both modes.
+The slack is sign-off's for run 040, the worst over the ports of each row. Setup is worst at the slow corner and hold at the fast one, and hold is the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -221,85 +272,85 @@ The slack is sign-off's for run 029, the worst over the ports of each row. Setup
      - ``core_clk``
      - 3.6
      - 4.4 and 46.4
-     - +1.015
-     - +43.015
-     - +0.166
+     - +2.111
+     - +44.111
+     - +0.186
    * - ``time_sync``
      - in
      - ``core_clk``
      - 3.6
      - 4.4 and 46.4
-     - +2.534
-     - +44.534
-     - +0.270
+     - +2.841
+     - +44.841
+     - +0.206
    * - ``event_ready``
      - in
      - ``core_clk``
      - 4.0
      - 4.0 and 46.0
-     - +0.623
-     - +42.623
-     - +0.244
+     - +0.566
+     - +42.566
+     - +0.209
    * - ``event_data``, ``event_valid``
      - out
      - ``core_clk``
      - 4.0
      - 4.0 and 46.0
-     - +2.451
-     - +44.451
-     - +0.159
+     - +2.584
+     - +44.584
+     - +0.204
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - ``cfg_clk``
      - 20.0
      - 30.0
-     - +27.463
-     - +27.463
-     - +0.163
+     - +27.928
+     - +27.928
+     - +0.178
    * - ``reg_ack``, ``reg_rdata``
      - out
      - ``cfg_clk``
      - 20.0
      - 30.0
-     - +28.611
-     - +28.611
-     - +0.216
+     - +28.678
+     - +28.678
+     - +0.220
    * - ``scan_in[0]``
      - in
      - ``cfg_clk``
      - 10.0
      - 40.0
-     - +37.257
-     - +37.257
-     - +0.581
+     - +38.710
+     - +38.710
+     - +0.216
    * - ``scan_out[0]``
      - out
      - ``cfg_clk``
      - 10.0
      - 40.0
-     - +38.504
-     - +38.504
-     - +0.359
+     - +37.949
+     - +37.949
+     - +0.524
    * - ``scan_in[19:1]``
      - in
      - ``core_clk``
      - 1.6 (func), 10.0 (shift)
      - 6.4 and 40.0
-     - +4.001
-     - +37.601
-     - +0.192
+     - +4.412
+     - +38.012
+     - +0.195
    * - ``scan_out[19:1]``
      - out
      - ``core_clk``
      - 1.6 (func), 10.0 (shift)
      - 6.4 and 40.0
-     - +3.569
-     - +37.169
-     - +0.208
+     - +4.165
+     - +37.765
+     - +0.188
 
-In release 1.2 the sample bus row is set by ``sample_slot[2]`` into the slot check's flag (``u_sample_input.slip_q``). That flag compares the slot with the previous one before its register, and it is placed about 670 um north of the south edge. The row's worst setup slack is therefore 0.94 ns less than release 1.1's +1.954 ns (run 027), and ``sample_data`` alone keeps +1.952 ns.
+In release 1.3 the sample bus row is set by ``sample_data[4]`` into its sample register. The slot check's flag (``u_sample_input.slip_q``) compares the slot with the previous one before its register, and it now stands by the slot pins, so ``sample_slot`` keeps +2.493 ns. In release 1.2 the flag stood about 670 um north of the south edge and set the row at +1.015 ns.
 
-``scan_en`` and ``scan_mode`` are held by case analysis in both modes (see Scan), so sign-off times no change of either. The resets have no budget against a clock. Inside the block each reset is bounded to 8.0 ns from its pin to every synchronizer and clear pin, which run 029 met by 2.479 ns at the slow corner.
+``scan_en`` and ``scan_mode`` are held by case analysis in both modes (see Scan), so sign-off times no change of either. The resets have no budget against a clock. Inside the block each reset is bounded to 8.0 ns from its pin to every synchronizer and clear pin, which run 040 met by 2.945 ns at the slow corner.
 
 Resets
 ------
@@ -327,7 +378,7 @@ Both resets must be asserted at power-up. Assertion needs no clock, but a releas
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, the top layer of its grid (BRANDER-SEM floorplan, Power grid). In run 029 each rail has 58 pin shapes, as in release 1.1. Of these, 57 are upright straps 4 um wide over the core's whole height (y 10.7 to 2,159.0 um), and one is a short shape 2 um wide by the east edge, over the filler rows beside the history RAM of lane 7.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, the top layer of its grid (BRANDER-SEM floorplan, Power grid). In run 040 each rail has 58 pin shapes, as in releases 1.1 and 1.2. Of these, 57 are upright straps 4 um wide over the core's whole height (y 10.7 to 2,159.0 um), and one is a short shape 2 um wide by the east edge, over the filler rows beside the history RAM of lane 7.
 
 .. list-table::
    :header-rows: 1
@@ -351,49 +402,49 @@ The chip's grid joins the block from TopMetal2 alone, with TopVia2 cuts where it
    :header-rows: 1
 
    * - figure
-     - run 029
+     - run 040
    * - power on the workload, typical corner (1.20 V, 25 C)
-     - 217.9 mW
+     - 219.2 mW
    * - mean current from ``VDD`` (the power at 1.20 V)
-     - 182 mA
+     - 183 mA
    * - of which the SRAMs
      - 80.3 mW
    * - of which the clock network
-     - 33.9 mW
+     - 34.3 mW
    * - of which leakage
-     - 0.04 mW
+     - 0.05 mW
    * - static drop inside the block, ``VDD``
-     - 0.085% (1.024 mV), against a share of 3%
+     - 0.052% (0.618 mV), against a share of 3%
    * - static drop inside the block, ``VSS``
-     - 0.044% (0.526 mV), against a share of 3%
+     - 0.044% (0.532 mV), against a share of 3%
 
 The power is sign-off's, over the 241.5 us of the testbench's workload run with ``core_clk`` at 8 ns and ``cfg_clk`` at 50 ns. Its activity comes from a simulation without cell delays, so glitch power is left out. The drop is static, at the typical corner with the workload's currents. The specification's limits give the block 3% of the supply on each rail. That is the block's share of the chip's budget, because the chip grid's drop to the block's pins adds to the block's own. The chip grid must therefore keep its drop down to the TopMetal1 straps within what the chip's budget leaves after that share.
 
 Routing over the block
 ----------------------
 
-Run 029 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' pins. Its grid has rails on Metal1 and straps on Metal5 and TopMetal1, joined by via stacks. The SRAMs use Metal1 to Metal4. Its routed DEF and GDS hold no shape on TopVia2 or TopMetal2, and sign-off found no net above Metal5 and no supply above TopMetal1. The top must route nothing over the block on Metal1 to TopMetal1, and TopMetal2 is free for the chip's grid and its own wires.
+Run 040 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' pins. Its grid has rails on Metal1 and straps on Metal5 and TopMetal1, joined by via stacks. The SRAMs use Metal1 to Metal4. Its routed DEF holds no shape on TopVia2 or TopMetal2 and no signal wire above Metal5. The top must route nothing over the block on Metal1 to TopMetal1, and TopMetal2 is free for the chip's grid and its own wires.
 
 .. list-table::
    :header-rows: 1
 
    * - layer
-     - in the block (run 029)
+     - in the block (run 040)
      - the top over the block
    * - Metal1
      - cells' pins, rails along the rows
      - nothing
    * - Metal2
-     - signals (2.68 m), SRAM pins
+     - signals (2.46 m), SRAM pins
      - nothing
    * - Metal3
-     - signals (4.34 m)
+     - signals (4.35 m)
      - nothing
    * - Metal4
-     - signals (3.08 m), SRAM supply pins
+     - signals (3.26 m), SRAM supply pins
      - nothing
    * - Metal5
-     - signals (3.77 m), straps over the SRAMs
+     - signals (3.87 m), straps over the SRAMs
      - nothing
    * - TopMetal1
      - ``VDD`` and ``VSS`` straps, the supply pins
@@ -405,7 +456,7 @@ Run 029 routes its signals on Metal2 to Metal5, with Metal1 only at the cells' p
 Scan
 ----
 
-The flow replaces every flip-flop with its scan twin and stitches 20 chains after placement. In the RTL the scan outputs are tied low, so only the routed netlist shifts. Chain 0 holds the ``cfg_clk`` flip-flops, and chains 1 to 19 the ``core_clk`` flip-flops in bands of equal count from south to north, each with both of its pins on the west edge beside its band. The functional ECO of release 1.2 put its 33 new flip-flops into the nearest ``core_clk`` chains (7 to 12), at most 9 to a chain, and left the other chains and every scan pin as they were.
+The flow replaces every flip-flop with its scan twin and stitches 20 chains after placement. In the RTL the scan outputs are tied low, so only the routed netlist shifts. Chain 0 holds the ``cfg_clk`` flip-flops, and chains 1 to 19 the ``core_clk`` flip-flops in bands of equal count from south to north, each with both of its pins on the west edge beside its band. The 208 spare flip-flops are in no chain (Spare list).
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +480,9 @@ The flow replaces every flip-flop with its scan twin and stitches 20 chains afte
      - 1
      - held released by ``scan_mode``
 
-In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` holds both resets released. ``scan_out[i]`` gives the bit taken at ``scan_in[i]`` exactly one chain length of rising edges later, not inverted. The longest chain takes 1,634 shift cycles, 81.7 us at 20 MHz. ``scan_mode`` is set before a test starts and holds still through it. Sign-off times the ``func`` and ``shift`` modes alone, each with ``scan_en`` and ``scan_mode`` held, so a capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) and the changes of ``scan_en`` between shift and capture are not signed off. In the ``shift`` mode run 029 met setup by 3.956 ns at the slow corner and hold by 0.068 ns at the fast one.
+In the ``shift`` mode both clocks run at 20 MHz, ``scan_en`` opens every clock gate through its test enable, and ``scan_mode`` holds both resets released. ``scan_out[i]`` gives the bit taken at ``scan_in[i]`` exactly one chain length of rising edges later, not inverted. The longest chain takes 1,627 shift cycles, 81.4 us at 20 MHz. ``scan_mode`` is set before a test starts and holds still through it. Sign-off times the ``func`` and ``shift`` modes alone, each with ``scan_en`` and ``scan_mode`` held, so a capture cycle (``scan_mode`` at 1 and ``scan_en`` at 0) and the changes of ``scan_en`` between shift and capture are not signed off. In the ``shift`` mode run 040 met setup by 4.910 ns at the slow corner and hold by 0.121 ns at the fast one.
 
-The chain lengths below are those of the floorplan check on run 029's routed DEF, and the pin places those of the same DEF (x = 0.36 um, Metal3). The project's shift simulation passed a pseudo-random sequence through all 20 chains of run 029's routed netlist, with both clocks at 50 ns for 1,698 cycles.
+The chain lengths below are those of the floorplan check on run 040's routed DEF, and the pin places those of the same DEF (x = 0.36 um, Metal3). The project's shift simulation passed a pseudo-random sequence through all 20 chains of that layout's routed netlist, with both clocks at 50 ns for 1,691 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -448,37 +499,37 @@ The chain lengths below are those of the floorplan check on run 029's routed DEF
      - 1,879.92
    * - 1
      - ``core_clk``
-     - 1,625
+     - 1,626
      - 255.78
      - 294.42
    * - 2
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 333.90
      - 372.96
    * - 3
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 411.60
      - 451.08
    * - 4
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 489.72
      - 529.20
    * - 5
      - ``core_clk``
-     - 1,625
+     - 1,626
      - 568.26
      - 606.90
    * - 6
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 646.38
      - 685.44
    * - 7
      - ``core_clk``
-     - 1,626
+     - 1,627
      - 724.50
      - 763.56
    * - 8
@@ -488,58 +539,58 @@ The chain lengths below are those of the floorplan check on run 029's routed DEF
      - 841.68
    * - 9
      - ``core_clk``
-     - 1,633
+     - 1,627
      - 880.74
      - 919.38
    * - 10
      - ``core_clk``
-     - 1,634
+     - 1,626
      - 958.86
      - 1,224.30
    * - 11
      - ``core_clk``
-     - 1,634
+     - 1,627
      - 1,257.48
      - 1,290.24
    * - 12
      - ``core_clk``
-     - 1,629
+     - 1,627
      - 1,322.58
      - 1,355.76
    * - 13
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 1,388.52
      - 1,421.28
    * - 14
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 1,453.62
      - 1,486.80
    * - 15
      - ``core_clk``
-     - 1,625
+     - 1,626
      - 1,519.56
      - 1,552.32
    * - 16
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 1,585.08
      - 1,617.84
    * - 17
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 1,650.60
      - 1,683.36
    * - 18
      - ``core_clk``
-     - 1,625
+     - 1,627
      - 1,716.12
      - 1,748.88
    * - 19
      - ``core_clk``
-     - 1,626
+     - 1,627
      - 1,781.64
      - 1,814.82
 
-The 20 chains hold all 30,994 flip-flops of the block. ``scan_en`` stands at y = 1,913.10 um and ``scan_mode`` at y = 1,945.86 um.
+The 20 chains hold all 30,994 flip-flops of the block, and the 208 spare flip-flops lie outside them. ``scan_en`` stands at y = 1,913.10 um and ``scan_mode`` at y = 1,945.86 um.

@@ -30,3 +30,5 @@ The nine copies of reset and scan enable buffers that the ECO also added are not
    SIGNOFF PARTIAL frozen_1_2 (not signed off): 1 passed; not run: lock, design, bench, ...
 
 Sign-off takes one reason for the whole table, so each entry's own reason stands in a comment above it. A first try gave each entry a table of its own with a name and a reason. ``signoff validate`` accepted it, but the run stopped with ``TypeError("unhashable type: 'dict'")``. A second try wrote the first entry as ``u_reg_bridge.counter_q[[]4[]]*``, which sign-off refused as an entry that matches no change, since its patterns take brackets literally.
+
+``make frozen_1_2`` later repeated the whole run from the committed files in 24.7 minutes, with the same result (7 of 7 items, 38 changes allowed).
