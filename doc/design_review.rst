@@ -141,4 +141,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Release 1.2's GDS never had the kit's extra DRC rules.
      - minor
      - ``make extra_drc`` runs them alone on each release's GDS.
-     - run 040 (extra rules on release 1.3's GDS)
+     - run 040 (``make extra_drc`` on release 1.3's GDS, which had not ended when the release landed; open)
