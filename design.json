@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/clocked_reset.sv",
     "rtl/history_ram.sv",
     "rtl/cal_ram.sv",
     "rtl/event_ram.sv",

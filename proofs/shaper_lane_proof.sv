@@ -17,14 +17,16 @@ module shaper_lane_proof;
   end
 
   (* anyseq *) reg rst_n;
+  (* anyseq *) reg fifo_rst_n;
   wire trigger;
 
   miter u_miter (
-    .in_clk     (clk),
-    .in_rst_n   (rst_n),
-    .in_scan_en (1'b0),
-    .in_slot    (slot),
-    .trigger    (trigger)
+    .in_clk        (clk),
+    .in_rst_n      (rst_n),
+    .in_fifo_rst_n (fifo_rst_n),
+    .in_scan_en    (1'b0),
+    .in_slot       (slot),
+    .trigger       (trigger)
   );
 
   // both copies start in one state with the reset asserted

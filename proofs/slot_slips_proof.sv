@@ -15,6 +15,7 @@ module slot_slips_proof;
   // wiring as in brander_sem; the register port inputs of reg_bridge and the
   // events of the other counters are free
   wire         core_reset_n;
+  wire         core_reset_clocked_n;
   wire         slot_slip;
   wire         cfg_write;
   wire [11:0]  cfg_addr;
@@ -31,6 +32,13 @@ module slot_slips_proof;
     .rst_n_out (core_reset_n)
   );
 
+  clocked_reset u_core_reset_clocked (
+    .clk       (clk),
+    .rst_n     (core_reset_n),
+    .scan_mode (1'b0),
+    .rst_n_out (core_reset_clocked_n)
+  );
+
   sample_input u_sample_input (
     .clk         (clk),
     .rst_n       (core_reset_n),
@@ -42,6 +50,7 @@ module slot_slips_proof;
   reg_bridge u_reg_bridge (
     .clk       (clk),
     .rst_n     (core_reset_n),
+    .bus_rst_n (core_reset_clocked_n),
     .scan_en   (1'b0),
     .cfg_write (cfg_write),
     .cfg_addr  (cfg_addr),

@@ -40,6 +40,18 @@ module brander_sem #(
     .rst_n_out (core_reset_n)
   );
 
+  // cal_ram's drivers and the register bus take a copy of the core reset
+  // whose assertion also follows core_clk, so that the macro's enable, write
+  // and address never change between clock edges
+  logic core_reset_clocked_n;
+
+  clocked_reset u_core_reset_clocked (
+    .clk       (core_clk),
+    .rst_n     (core_reset_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_reset_clocked_n)
+  );
+
   reset_sync u_cfg_reset_sync (
     .clk       (cfg_clk),
     .rst_n     (cfg_rst_n),
@@ -100,6 +112,7 @@ module brander_sem #(
   reg_bridge u_reg_bridge (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .bus_rst_n       (core_reset_clocked_n),
     .scan_en         (scan_en),
     .core_req        (core_req),
     .core_write      (core_write),
@@ -153,6 +166,7 @@ module brander_sem #(
     ) u_lane (
       .clk        (core_clk),
       .rst_n      (core_reset_n),
+      .fifo_rst_n (core_reset_clocked_n),
       .scan_en    (scan_en),
       .sample     (lane_sample[14*i +: 14]),
       .slot       (slot),
@@ -181,7 +195,7 @@ module brander_sem #(
 
   hit_arbiter u_arbiter (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (core_reset_clocked_n),
     .fifo_valid  (fifo_valid),
     .fifo_hit    (fifo_hit),
     .hold        (hold),
@@ -193,7 +207,7 @@ module brander_sem #(
 
   calibrator u_calibrator (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (core_reset_clocked_n),
     .scan_en     (scan_en),
     .grant_valid (grant_valid),
     .grant_lane  (grant_lane),

@@ -30,6 +30,20 @@ module cal_ram (
     .A_BIST_BM   (32'd0)
   );
 
+  // The macro's controls move only with the rising edge of clk. A change
+  // while clk is low, such as a reset's assertion, could meet its setup
+  // window and write another word. The check starts at the first edge.
+  logic clock_seen_q;
+
+  always_ff @(posedge clk) begin
+    clock_seen_q <= 1'b1;
+  end
+
+  always @(enable or write or addr) begin
+    assert (clk !== 1'b0 || !clock_seen_q)
+      else $error("cal_ram enable, write or address changed while clk was low");
+  end
+
   // capture at the pin row
   always_ff @(posedge clk) begin
     read_data_q <= macro_dout;

@@ -1,6 +1,7 @@
 module reg_bridge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bus_rst_n,
   input  logic         scan_en,
   input  logic         core_req,
   input  logic         core_write,
@@ -82,8 +83,10 @@ module reg_bridge (
   end
 
   // command, taken from the held cfg_clk payload
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The command and the register bus take the reset whose assertion follows
+  // core_clk, so that a write to cal_ram already on the bus reaches it whole.
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       cmd_write_q <= 1'b0;
       cmd_addr_q  <= '0;
       cmd_wdata_q <= '0;
@@ -100,8 +103,8 @@ module reg_bridge (
   logic [11:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge bus_rst_n) begin
+    if (!bus_rst_n) begin
       cfg_write_q <= 1'b0;
       cfg_read_q  <= 1'b0;
       cfg_addr_q  <= '0;
@@ -165,10 +168,42 @@ module reg_bridge (
     end
   end
 
+  // SAT_CODE is compared in the lanes' fourth stage. Its write waits until
+  // the samples taken at the write edge reach that stage, so it applies from
+  // the same sample on as SCALE and THRESHOLD.
+  localparam int SAT_DELAY = 3;
+
+  logic [SAT_DELAY:1] sat_wait_q;
+  logic               sat_clk;
+  logic [13:0]        sat_applied_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat_wait_q <= '0;
+    end else begin
+      sat_wait_q <= {sat_wait_q[SAT_DELAY-1:1], cfg_write && cfg_addr == ADDR_SAT_CODE};
+    end
+  end
+
+  clock_gate u_sat_gate (
+    .clk         (clk),
+    .enable      (sat_wait_q[SAT_DELAY] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sat_clk)
+  );
+
+  always_ff @(posedge sat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sat_applied_q <= 14'h3FFF;
+    end else begin
+      sat_applied_q <= sat_code_q;
+    end
+  end
+
   assign window_length = window_q;
   assign match_a       = match_a_q;
   assign match_shift   = match_shift_q;
-  assign sat_code      = sat_code_q;
+  assign sat_code      = sat_applied_q;
 
   // status counters
   // A write clears the counter, and an event at the same edge is not counted.

@@ -3,6 +3,7 @@ module shaper_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        fifo_rst_n,
   input  logic        scan_en,
   input  logic [13:0] sample,
   input  logic [3:0]  slot,
@@ -33,12 +34,14 @@ module shaper_lane #(
   logic       shape_write;
   logic       pole_write;
   logic       held_write;
+  logic       shaping_write;
 
-  assign bus_lane    = cfg_addr[11:5] == LANE_BLOCK;
-  assign bus_offset  = cfg_addr[4:0];
-  assign shape_write = cfg_write && bus_lane && bus_offset == OFFSET_SHAPE;
-  assign pole_write  = cfg_write && bus_lane && bus_offset == OFFSET_POLE;
-  assign held_write  = cfg_write && bus_lane && (bus_offset == OFFSET_SCALE || bus_offset[4]);
+  assign bus_lane      = cfg_addr[11:5] == LANE_BLOCK;
+  assign bus_offset    = cfg_addr[4:0];
+  assign shape_write   = cfg_write && bus_lane && bus_offset == OFFSET_SHAPE;
+  assign pole_write    = cfg_write && bus_lane && bus_offset == OFFSET_POLE;
+  assign held_write    = cfg_write && bus_lane && (bus_offset == OFFSET_SCALE || bus_offset[4]);
+  assign shaping_write = shape_write || pole_write;
 
   // shape, with the stored limits on R and F
   logic [5:0] rise_in;
@@ -105,6 +108,41 @@ module shaper_lane #(
     end else begin
       pole_high_q <= cfg_wdata[11:0];
       pole_low_q  <= cfg_wdata[27:16];
+    end
+  end
+
+  // values before the last SHAPE or POLE_ZERO write
+  // A strip takes new values at its restart. Until then its samples, and
+  // those already in the pipeline, use the values from before the write.
+  // The register port spaces its writes far wider than the 16 edges to the
+  // last restart plus the 12 stages to the trigger, so one set is enough.
+  logic        earlier_clk;
+  logic [5:0]  rise_earlier_q;
+  logic [5:0]  delay_earlier_q;
+  logic [5:0]  rise_flat_earlier_q;
+  logic [11:0] pole_high_earlier_q;
+  logic [11:0] pole_low_earlier_q;
+
+  clock_gate u_earlier_gate (
+    .clk         (clk),
+    .enable      (shaping_write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (earlier_clk)
+  );
+
+  always_ff @(posedge earlier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_earlier_q      <= 6'd16;
+      delay_earlier_q     <= 6'd16;
+      rise_flat_earlier_q <= 6'd24;
+      pole_high_earlier_q <= '0;
+      pole_low_earlier_q  <= '0;
+    end else begin
+      rise_earlier_q      <= rise_q;
+      delay_earlier_q     <= delay_q;
+      rise_flat_earlier_q <= rise_flat_q;
+      pole_high_earlier_q <= pole_high_q;
+      pole_low_earlier_q  <= pole_low_q;
     end
   end
 
@@ -302,6 +340,51 @@ module shaper_lane #(
     end
   end
 
+  // samples on the earlier values
+  // current_q[k] is 1 while the channel in stage k uses the present SHAPE and
+  // POLE_ZERO values. A write moves every sample in flight to the earlier set.
+  logic [12:1] current_q;
+  logic        input_current;
+
+  assign input_current = input_high || !pending_q[input_strip];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_q <= '1;
+    end else if (shaping_write) begin
+      current_q <= '0;
+    end else begin
+      current_q <= {current_q[11:1], input_current};
+    end
+  end
+
+  // the register port spaces its writes far wider than the 28 edges for
+  // which samples can stay on the earlier set
+  always_ff @(posedge clk) begin
+    if (rst_n && shaping_write && (|pending_q || !(&current_q))) begin
+      assert ({rise_q, delay_q, rise_flat_q, pole_high_q, pole_low_q}
+              == {rise_earlier_q, delay_earlier_q, rise_flat_earlier_q, pole_high_earlier_q,
+                  pole_low_earlier_q})
+        else $error("lane SHAPE or POLE_ZERO write while samples still use the earlier values");
+    end
+  end
+
+  logic [5:0]  rise_s1;
+  logic [5:0]  rise_flat_s1;
+  logic [5:0]  rise_s2;
+  logic [5:0]  rise_flat_s3;
+  logic [11:0] pole_high_s4;
+  logic [11:0] pole_low_s4;
+  logic [5:0]  delay_s12;
+
+  assign rise_s1      = current_q[1]  ? rise_q      : rise_earlier_q;
+  assign rise_flat_s1 = current_q[1]  ? rise_flat_q : rise_flat_earlier_q;
+  assign rise_s2      = current_q[2]  ? rise_q      : rise_earlier_q;
+  assign rise_flat_s3 = current_q[3]  ? rise_flat_q : rise_flat_earlier_q;
+  assign pole_high_s4 = current_q[4]  ? pole_high_q : pole_high_earlier_q;
+  assign pole_low_s4  = current_q[4]  ? pole_low_q  : pole_low_earlier_q;
+  assign delay_s12    = current_q[12] ? delay_q     : delay_earlier_q;
+
   logic [15:0] channel_warming;
 
   always_comb begin
@@ -339,8 +422,8 @@ module shaper_lane #(
   assign slot_s4   = slot_q - 4'd3;
   assign period_s4 = slot_q < 4'd3 ? period_q - 5'd1 : period_q;
 
-  assign read_addr = slot_q[0] ? {1'b1, slot_q[3:1], period_q - rise_flat_q[4:0]}
-                               : {1'b0, slot_q[3:1], period_q - rise_q[4:0]};
+  assign read_addr = slot_q[0] ? {1'b1, slot_q[3:1], period_q - rise_flat_s1[4:0]}
+                               : {1'b0, slot_q[3:1], period_q - rise_s1[4:0]};
 
   assign write_addr = slot_q[0] ? {1'b0, slot_q[3:1], period_q}
                                 : {1'b1, slot_s4[3:1], period_s4};
@@ -376,8 +459,8 @@ module shaper_lane #(
   logic [9:5] first_q;
 
   always_ff @(posedge clk) begin
-    x_valid_s3 <= m_ring[1] >= {1'b0, rise_q};
-    a_valid_s4 <= m_ring[2] >= {1'b0, rise_flat_q};
+    x_valid_s3 <= m_ring[1] >= {1'b0, rise_s2};
+    a_valid_s4 <= m_ring[2] >= {1'b0, rise_flat_s3};
     first_q    <= {first_q[8:5], m_ring[3] == 7'd0};
   end
 
@@ -418,7 +501,7 @@ module shaper_lane #(
   always_ff @(posedge clk) begin
     b_s5    <= a_s4 - a_masked;
     a_s5    <= a_s4;
-    pole_s5 <= high_s4 ? pole_high_q : pole_low_q;
+    pole_s5 <= high_s4 ? pole_high_s4 : pole_low_s4;
   end
 
   // stages 6 to 8: M*b as two 16 x 6 products, summed in halves
@@ -604,13 +687,13 @@ module shaper_lane #(
     rise          = (above_s13 && old_state.armed_high) || (above_s12 && old_state.armed_low);
     trigger       = !old_state.busy && rise;
     saturated_now = saturated_q[13] || (old_state.busy && old_state.saturated);
-    flat_top      = old_state.busy ? old_state.count == 6'd1 : trigger && delay_q == 6'd0;
+    flat_top      = old_state.busy ? old_state.count == 6'd1 : trigger && delay_s12 == 6'd0;
     hit_valid     = low_s12 && flat_top && !strip_restart;
     hit           = {saturated_now, slot_s12[3:1], saturated_now ? amplitude_s12 : amplitude_s13};
 
     new_state.busy       = !strip_restart && (old_state.busy ? old_state.count != 6'd1
-                                                             : trigger && delay_q != 6'd0);
-    new_state.count      = old_state.busy ? old_state.count - 6'd1 : delay_q;
+                                                             : trigger && delay_s12 != 6'd0);
+    new_state.count      = old_state.busy ? old_state.count - 6'd1 : delay_s12;
     new_state.saturated  = saturated_now;
     new_state.armed_high = !blocked && !above_s13;
     new_state.armed_low  = !blocked && !above_s12;
@@ -651,7 +734,7 @@ module shaper_lane #(
 
   hit_fifo u_fifo (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (fifo_rst_n),
     .push     (hit_valid_q[HIT_DELAY]),
     .push_hit (hit_q[HIT_DELAY]),
     .pop      (fifo_pop),
