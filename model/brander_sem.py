@@ -1,4 +1,5 @@
 import argparse
+import copy
 import sys
 from collections import deque
 from dataclasses import dataclass, field
@@ -59,6 +60,9 @@ class LaneRegisters:
     delay: int = 16
     pole_zero: list = field(default_factory=lambda: [0, 0])
     scale: list = field(default_factory=lambda: [0, 0])
+
+    def snapshot(self):
+        return copy.deepcopy(self)
 
 
 class Registers:
@@ -241,35 +245,46 @@ class Hit:
 
 
 class StripTrigger:
-    def __init__(self):
+    """Both channels of one strip. SHAPE and POLE_ZERO values are taken at each restart."""
+
+    def __init__(self, shaping=None):
         self.channels = [ChannelShaper(), ChannelShaper()]
+        self.shaping = (shaping or LaneRegisters()).snapshot()
         self.idle = True
         self.flat_top_sample = 0
         self.trigger_sample = 0
         self.saturated = False
-        self.previous_v = [0, 0]
+        self.previous_below = [False, False]
         self.previous_blocked = True
 
-    def step(self, n, samples, lane_registers, thresholds, sat_code):
-        """Returns (gain range, amplitude, trigger sample) when the flat top is sampled."""
+    def restart(self, shaping):
+        """A restart drops a pending flat-top sample."""
+        for shaper in self.channels:
+            shaper.restart()
+        self.shaping = shaping.snapshot()
+        self.idle = True
+
+    def step(self, n, samples, scales, thresholds, sat_code):
+        """scales, thresholds: of each channel's sample, sat_code: of the high-gain sample.
+        Returns (gain range, amplitude, trigger sample) when the flat top is sampled."""
+        shaping = self.shaping
         blocked = min(shaper.samples for shaper in self.channels) < WARMUP_SAMPLES
         accumulators = []
         rises = False
         for gain_range, shaper in enumerate(self.channels):
-            s = shaper.step(n, samples[gain_range], lane_registers.rise, lane_registers.flat,
-                            lane_registers.pole_zero[gain_range])
-            v = s >> lane_registers.scale[gain_range]
+            s = shaper.step(n, samples[gain_range], shaping.rise, shaping.flat, shaping.pole_zero[gain_range])
+            v = s >> scales[gain_range]
             threshold = thresholds[gain_range]
-            if v >= threshold and not self.previous_blocked and self.previous_v[gain_range] < threshold:
+            if v >= threshold and self.previous_below[gain_range] and not (blocked or self.previous_blocked):
                 rises = True
-            self.previous_v[gain_range] = v
+            self.previous_below[gain_range] = v < threshold
             accumulators.append(s)
         self.previous_blocked = blocked
 
         if self.idle and rises:
             self.idle = False
             self.trigger_sample = n
-            self.flat_top_sample = n + lane_registers.delay
+            self.flat_top_sample = n + shaping.delay
             self.saturated = False
         if self.idle:
             return None
@@ -280,29 +295,68 @@ class StripTrigger:
             return None
         self.idle = True
         gain_range = LOW if self.saturated else HIGH
-        amplitude = round_amplitude(accumulators[gain_range], lane_registers.scale[gain_range])
+        amplitude = round_amplitude(accumulators[gain_range], scales[gain_range])
         return gain_range, amplitude, self.trigger_sample
 
 
-def shape_lanes(registers, stimulus, last_period):
-    strips = [[StripTrigger() for _ in range(STRIPS_PER_LANE)] for _ in range(LANES)]
+class RegisterTimeline:
+    """Register writes made during traffic, each at the core edge that performs it, with edges
+    counted like the samples (lane i, slot s, period n at edge 16 n + s). A SHAPE or POLE_ZERO
+    write marks every strip of its lane for a restart at its next high-gain sample taken at the
+    write's edge or later. Any other write applies to the samples taken from its edge on."""
+
+    def __init__(self, registers, writes):
+        self.registers = copy.deepcopy(registers) if writes else registers
+        self.writes = deque(sorted(writes, key=lambda write: write[0]))
+        self.restarts = [[False] * STRIPS_PER_LANE for _ in range(LANES)]
+
+    def run_to(self, edge):
+        while self.writes and self.writes[0][0] <= edge:
+            _, address, data = self.writes.popleft()
+            self.registers.write(address, data)
+            if 0x100 <= address < 0x200 and address & 0x1F in (0, 1):
+                self.restarts[(address - 0x100) >> 5] = [True] * STRIPS_PER_LANE
+        return self.registers
+
+    def restart_due(self, lane, strip_in_lane):
+        due = self.restarts[lane][strip_in_lane]
+        self.restarts[lane][strip_in_lane] = False
+        return due
+
+
+def shape_lanes(registers, stimulus, last_period, writes=()):
+    """writes: (edge, address, data) of lane registers and SAT_CODE made during traffic"""
+    timeline = RegisterTimeline(registers, writes)
+    strips = [[StripTrigger(registers.lanes[lane]) for _ in range(STRIPS_PER_LANE)] for lane in range(LANES)]
     hits = []
     for n in range(-PRE_ROLL, last_period + 1):
-        for lane in range(LANES):
-            lane_registers = registers.lanes[lane]
-            for strip_in_lane, trigger in enumerate(strips[lane]):
+        for strip_in_lane in range(STRIPS_PER_LANE):
+            high_edge = SLOTS * n + 2 * strip_in_lane
+
+            # values at the high-gain sample, then at the low-gain sample an edge later
+            current = timeline.run_to(high_edge)
+            settings = []
+            for lane in range(LANES):
                 high = channel_number(lane, strip_in_lane, HIGH)
+                if timeline.restart_due(lane, strip_in_lane):
+                    strips[lane][strip_in_lane].restart(current.lanes[lane])
+                settings.append((current.lanes[lane].scale[HIGH], current.thresholds[high], current.sat_code))
+            current = timeline.run_to(high_edge + 1)
+
+            for lane in range(LANES):
+                high = channel_number(lane, strip_in_lane, HIGH)
+                scale_high, threshold_high, sat_code = settings[lane]
+                scales = (scale_high, current.lanes[lane].scale[LOW])
+                thresholds = (threshold_high, current.thresholds[high + 1])
                 samples = (stimulus.value(high, n), stimulus.value(high + 1, n))
-                thresholds = registers.thresholds[high:high + 2]
-                result = trigger.step(n, samples, lane_registers, thresholds, registers.sat_code)
+                result = strips[lane][strip_in_lane].step(n, samples, scales, thresholds, sat_code)
                 if result is None:
                     continue
                 gain_range, amplitude, trigger_sample = result
                 if n < 0:
                     raise ValueError(f"lane {lane} strip {strip_in_lane} triggered before period 0")
-                low_gain_edge = SLOTS * n + 2 * strip_in_lane + 1
                 hits.append(Hit(lane, strip_in_lane, gain_range, amplitude, trigger_sample, n,
-                                low_gain_edge + HIT_DELAY))
+                                high_edge + 1 + HIT_DELAY))
     hits.sort(key=lambda hit: (hit.fifo_edge, hit.lane))
     return hits
 
@@ -488,39 +542,125 @@ def pair_word(front, back):
 
 # event buffer
 
-class EventBuffer:
-    """Two alternating memories drained in window order by a reader that sends one word a cycle.
+# edges from the close to the writer's use of a memory, and from a read to the word's transfer
+PAIR_WRITE_DELAY = 14
+HEADER_WRITE_DELAY = 30
+READ_TO_TRANSFER = 3
 
-    The reader here never yields to the writer, so records leave as early as the stream allows.
-    Vector cases keep both memories far from full, where that difference cannot drop a window.
+
+@dataclass
+class BufferedRecord:
+    memory: int
+    words: int
+    commit_edge: int
+    transfers: list = field(default_factory=list)
+
+
+class EventBuffer:
+    """Two alternating memories drained in window order, edge by edge, with event_ready always high.
+
+    The reader reads the header of the record in turn, or takes the one that it read ahead from the
+    other memory, then the pair words, one a cycle except where the writer uses the memory. A header
+    that was not read ahead gives the reader the pair count two edges later. Every word leaves three
+    edges after its read, and counts as free from the read.
     """
 
     def __init__(self):
-        self.records = [[], []]
         self.turn = 0
-        self.last_transfer = -1
+        self.queues = [deque(), deque()]
+        self.writes = [set(), set()]
+        self.commits = {}
+        self.committed = [0, 0]
+        self.read = [0, 0]
         self.least_free = EVENT_RAM_WORDS
+        self.edge = 0
 
-    def free_words(self, memory, edge):
-        used = 0
-        for commit_edge, last_edge, words in self.records[memory]:
-            if edge < commit_edge:
-                used += RECORD_WORDS
-            elif edge <= last_edge:
-                used += min(words, last_edge - edge + 1)
-        return EVENT_RAM_WORDS - used
+        # reader
+        self.read_turn = 0
+        self.current = None
+        self.remaining = 0
+        self.count_edge = None
+        self.ahead = [None, None]
 
-    def offer(self, close_edge, words):
-        free = self.free_words(self.turn, close_edge)
+    def offer(self, close_edge, words, slots):
+        """words: header and pairs. slots: front position of each pair, which sets its write edge."""
+        self.run_to(close_edge)
+        memory = self.turn
+        free = EVENT_RAM_WORDS - (self.committed[memory] - self.read[memory])
         self.least_free = min(self.least_free, free)
         if free < RECORD_WORDS:
             return None
-        commit_edge = close_edge + LATENCY
-        header_edge = max(commit_edge + STREAM_DELAY, self.last_transfer + 1)
-        self.last_transfer = header_edge + len(words) - 1
-        self.records[self.turn].append((commit_edge, self.last_transfer, len(words)))
+        record = BufferedRecord(memory, words, close_edge + LATENCY)
+        self.writes[memory].update(close_edge + PAIR_WRITE_DELAY + slot for slot in slots)
+        self.writes[memory].add(close_edge + HEADER_WRITE_DELAY)
+        self.commits.setdefault(record.commit_edge, []).append(record)
+        self.queues[memory].append(record)
         self.turn ^= 1
-        return commit_edge, header_edge
+        return record
+
+    def drain(self):
+        while self.current or any(self.queues):
+            self.run_to(self.edge + 1)
+
+    def run_to(self, last_edge):
+        while self.edge < last_edge:
+            self.edge += 1
+            self.step(self.edge)
+
+    def committed_head(self, memory, edge):
+        queue = self.queues[memory]
+        if queue and queue[0].commit_edge < edge:
+            return queue[0]
+        return None
+
+    def send(self, edge):
+        self.current.transfers.append(edge + READ_TO_TRANSFER)
+
+    def step(self, edge):
+        turn = self.read_turn
+        other = turn ^ 1
+
+        # record in turn
+        if self.current is None:
+            ahead = self.ahead[turn]
+            head = self.committed_head(turn, edge)
+            if ahead is not None and edge - ahead > 2:
+                self.ahead[turn] = None
+                self.start_record(edge, count_edge=None)
+            elif ahead is None and head and edge not in self.writes[turn]:
+                self.read[turn] += 1
+                self.start_record(edge, count_edge=edge + 2)
+        elif self.count_edge is not None:
+            if edge == self.count_edge:
+                self.count_edge = None
+                self.finish_if_done()
+        elif edge not in self.writes[turn]:
+            self.read[turn] += 1
+            self.send(edge)
+            self.remaining -= 1
+            self.finish_if_done()
+
+        # header of the other memory's next record
+        head = self.committed_head(other, edge)
+        if self.ahead[other] is None and head and edge not in self.writes[other]:
+            self.read[other] += 1
+            self.ahead[other] = edge
+
+        for record in self.commits.pop(edge, []):
+            self.committed[record.memory] += record.words
+
+    def start_record(self, edge, count_edge):
+        self.current = self.queues[self.read_turn].popleft()
+        self.send(edge)
+        self.count_edge = count_edge
+        self.remaining = self.current.words - 1
+        if count_edge is None:
+            self.finish_if_done()
+
+    def finish_if_done(self):
+        if self.remaining == 0:
+            self.current = None
+            self.read_turn ^= 1
 
 
 @dataclass
@@ -529,6 +669,7 @@ class Record:
     words: list
     commit_edge: int
     header_edge: int
+    last_edge: int
     pairs: list
 
     @property
@@ -546,12 +687,24 @@ class Result:
     fifo_drops: list
     duplicates: list
     fifo_peak: list
-    dropped_windows: int
+    dropped: list
     least_free: int
 
     @property
     def words(self):
         return [word for record in self.records for word in record.words]
+
+    @property
+    def dropped_windows(self):
+        return len(self.dropped)
+
+    def counter_events(self):
+        """(edge, counter) for each event, at the edge at which its counter counts it."""
+        events = [(drop.edge, "FIFO_DROPS") for drop in self.fifo_drops]
+        events += [(drop.edge + 1, "DUPLICATE_HITS") for drop in self.duplicates]
+        events += [(record.window.close_edge + 2, "WINDOWS") for record in self.records]
+        events += [(window.close_edge + 2, "WINDOWS_DROPPED") for window in self.dropped]
+        return sorted(events)
 
     def counters(self):
         return {
@@ -567,10 +720,10 @@ class Result:
 def build_records(registers, windows, drops):
     drop_edges = sorted(drop.edge for drop in drops)
     buffer = EventBuffer()
-    records = []
+    accepted = []
     previous_close = None
     dropped_since = False
-    dropped_windows = 0
+    dropped = []
     for window in windows:
         clusters = [build_clusters(table) for table in window.tables]
         (fronts, front_overflow), (backs, back_overflow) = map(sort_clusters, clusters)
@@ -580,25 +733,30 @@ def build_records(registers, windows, drops):
         words = [header_word(len(pairs), front_overflow, back_overflow, hits_lost, dropped_since,
                              window.time_stamp)]
         words += [pair_word(front, back) for front, back in pairs]
-        accepted = buffer.offer(window.close_edge, words)
-        if accepted is None:
+        slots = [fronts.index(front) for front, _ in pairs]
+        buffered = buffer.offer(window.close_edge, len(words), slots)
+        if buffered is None:
             dropped_since = True
-            dropped_windows += 1
+            dropped.append(window)
             continue
-        records.append(Record(window, words, accepted[0], accepted[1], pairs))
+        accepted.append((window, words, pairs, buffered))
         previous_close = window.close_edge
         dropped_since = False
-    return records, dropped_windows, buffer.least_free
+    buffer.drain()
+    records = [Record(window, words, buffered.commit_edge, buffered.transfers[0], buffered.transfers[-1], pairs)
+               for window, words, pairs, buffered in accepted]
+    return records, dropped, buffer.least_free
 
 
-def simulate(registers, stimulus, extra_periods=2 * HISTORY):
-    hits = shape_lanes(registers, stimulus, stimulus.run_length + extra_periods)
+def simulate(registers, stimulus, extra_periods=2 * HISTORY, writes=()):
+    """writes: lane register and SAT_CODE writes made during traffic (shape_lanes)"""
+    hits = shape_lanes(registers, stimulus, stimulus.run_length + extra_periods, writes)
     grants, fifo_drops, fifo_peak = arbitrate(hits)
     arrivals = calibrate_hits(registers, grants)
     windows, duplicates = collect_windows(arrivals, registers.window)
-    records, dropped_windows, least_free = build_records(registers, windows, fifo_drops + duplicates)
+    records, dropped, least_free = build_records(registers, windows, fifo_drops + duplicates)
     return Result(hits, grants, arrivals, windows, records, fifo_drops, duplicates, fifo_peak,
-                  dropped_windows, least_free)
+                  dropped, least_free)
 
 
 # vector files

@@ -323,7 +323,7 @@ def quiet_hit(case, side, strip, heights, rise=1):
     lanes = case.stored_lanes()
     lane, strip_in_lane = model.lane_of_strip(side, strip)
     high = model.channel_number(lane, strip_in_lane, model.HIGH)
-    trigger = model.StripTrigger()
+    trigger = model.StripTrigger(lanes[lane])
     shapes = []
     for gain_range in range(2):
         decay = case.decay[high + gain_range]
@@ -338,7 +338,7 @@ def quiet_hit(case, side, strip, heights, rise=1):
             if 0 <= n < len(shapes[gain_range]):
                 value += shapes[gain_range][n]
             samples.append(min(value, model.SAMPLE_MAX))
-        found = trigger.step(n, samples, lanes[lane], thresholds, case.sat_code)
+        found = trigger.step(n, samples, lanes[lane].scale, thresholds, case.sat_code)
         if found is not None:
             return found[0], found[1], model.signed32(trigger.channels[found[0]].s)
     return None
@@ -1044,6 +1044,128 @@ def full_windows():
     return case
 
 
+# lane register writes timed against samples
+# Each sweep drives the same pulses on strips 0, 2, 4 and 6 of one front lane,
+# and the back strips 0, 2, 4 and 6 once a trial so that every front hit is
+# paired. Its table gives the record for every edge of the timed write, counted
+# from the high-gain sample of front strip 0 in the pulse period.
+
+SWEEP_FOLDER = "lane_writes"
+SWEEP_PERIOD = 4
+SWEEP_PERIODS = 24
+SWEEP_STRIPS = (0, 2, 4, 6)
+SWEEP_BACK_LANE = 4
+SWEEP_THRESHOLD = 1000
+SWEEP_WINDOW = 200
+UNIT_CALIBRATION = calibration_word(16384, 0)
+
+
+class Sweep:
+    def __init__(self, name, lane, shape, pole_zero, timed, high, low, offsets):
+        """timed: (register offset, data) of the timed write, whose restore writes back the
+        value of shape or pole_zero. high, low: samples of each strip from the pulse period."""
+        self.name = name
+        self.lane = lane
+        self.shape = shape
+        self.pole_zero = pole_zero
+        self.timed = (0x100 + 0x20 * lane + timed[0], timed[1])
+        self.restore = (self.timed[0], shape if timed[0] == 0 else pole_zero)
+        self.high = high
+        self.low = low
+        self.offsets = offsets
+
+    def pulses(self):
+        changes = []
+        for index, strip_in_lane in enumerate(SWEEP_STRIPS):
+            for gain_range, samples in ((model.HIGH, self.high[index]), (model.LOW, self.low[index])):
+                channel = model.channel_number(self.lane, strip_in_lane, gain_range)
+                changes += [(period, channel, value) for period, value in enumerate(samples + [0])]
+            back = model.channel_number(SWEEP_BACK_LANE, strip_in_lane, model.HIGH)
+            changes += [(1, back, 5000 + 300 * index), (2, back, 0)]
+        return sorted(changes)
+
+
+SWEEPS = [
+    # a SHAPE write of DELAY 0 against the trigger of DELAY 6
+    Sweep("delay", 2, 0x00060001, 0, (0, 0x00000001),
+          [[2500 + 100 * index] for index in range(4)], [[312 + 12 * index] for index in range(4)],
+          range(-8, 49)),
+    # a POLE_ZERO write against a low-gain flat-top sample, DELAY 2
+    Sweep("pole_zero", 1, 0x00020001, 0, (1, 0x0FA00FA0),
+          [[3000, 3000, 16383]] * 4, [[400, 400, 800 + 50 * index] for index in range(4)],
+          range(16, 73)),
+    # a SHAPE write of R 1, F 0 against the flat-top sample of R 3, F 2, DELAY 5
+    Sweep("rise_flat", 0, 0x00050203, 0, (0, 0x00010001),
+          [[2000], [2300], [2700], [3100]], [[0]] * 4,
+          range(60, 117)),
+]
+
+
+def sweep_setup():
+    writes = [(0x002, SWEEP_WINDOW), (0x003, MATCH_ALL), (0x004, 0), (0x005, model.SAMPLE_MAX)]
+    lanes = [(sweep.lane, sweep.shape, sweep.pole_zero) for sweep in SWEEPS] + [(SWEEP_BACK_LANE, 0x00000001, 0)]
+    for lane, _, _ in lanes:
+        for strip_in_lane in SWEEP_STRIPS:
+            for gain_range in range(2):
+                writes.append((0x800 + model.channel_number(lane, strip_in_lane, gain_range), UNIT_CALIBRATION))
+    writes.append((0x006, 0))
+    for lane, shape, pole_zero in lanes:
+        base = 0x100 + 0x20 * lane
+        writes += [(base, shape), (base + 2, 0)]
+        for strip_in_lane in SWEEP_STRIPS:
+            writes += [(base + 0x10 + 2 * strip_in_lane + gain_range, SWEEP_THRESHOLD) for gain_range in range(2)]
+        writes.append((base + 1, pole_zero))
+    return writes
+
+
+def sweep_table(sweep, registers):
+    traces = [[0] * (SWEEP_PERIOD + SWEEP_PERIODS + 1) for _ in range(model.CHANNELS)]
+    for period, channel, value in sweep.pulses():
+        for later in range(SWEEP_PERIOD + period, len(traces[channel])):
+            traces[channel][later] = value
+    stimulus = model.Stimulus.from_traces(traces)
+    first_sample = model.SLOTS * SWEEP_PERIOD
+    control = model.simulate(model.Registers.from_writes(sweep_setup() + [sweep.timed]), stimulus, extra_periods=0)
+    if len(control.records) != 1:
+        raise ValueError(f"{sweep.name}: {len(control.records)} records with the timed value in force")
+    table = [[control.records[0].words[0] & ~model.MASK48] + control.records[0].words[1:]]
+    for offset in sweep.offsets:
+        address, data = sweep.timed
+        result = model.simulate(registers, stimulus, extra_periods=0, writes=[(first_sample + offset, address, data)])
+        if len(result.records) != 1 or result.fifo_drops or result.duplicates:
+            raise ValueError(f"{sweep.name}: write at offset {offset} gives {len(result.records)} records")
+        header, *pairs = result.records[0].words
+        if len(pairs) != sum(hit.lane == sweep.lane for hit in result.hits):
+            raise ValueError(f"{sweep.name}: write at offset {offset} leaves a front hit unpaired")
+        table.append([(header & ~model.MASK48) | (offset & model.MASK48)] + pairs)
+    return table
+
+
+def write_sweeps(folder=None):
+    folder = folder or CASES / SWEEP_FOLDER
+    folder.mkdir(parents=True, exist_ok=True)
+    setup = sweep_setup()
+    registers = model.Registers.from_writes(setup)
+    files = {"registers.hex": [f"{address:03X}{data:08X}" for address, data in setup] + ["F" * 11]}
+    notes = []
+    for sweep in SWEEPS:
+        table = sweep_table(sweep, registers)
+        files[f"{sweep.name}_writes.hex"] = [f"{address:03X}{data:08X}" for address, data in (sweep.restore, sweep.timed)]
+        files[f"{sweep.name}_writes.hex"].append("F" * 11)
+        files[f"{sweep.name}_stimulus.hex"] = [f"{(period << 24) | (channel << 16) | value:011X}"
+                                               for period, channel, value in sweep.pulses()] + ["F" * 11]
+        files[f"{sweep.name}_expected.hex"] = [f"{word:016X}" for record in table for word in record] + ["F" * 16]
+        outcomes = {tuple(record[1:]) for record in table[1:]}
+        notes.append(f"{sweep.name}: offsets {sweep.offsets.start} to {sweep.offsets.stop - 1},"
+                     f" {len(outcomes)} different records, {len(table[0]) - 1} pairs with the value in force")
+    sizes = {}
+    for file_name, lines in files.items():
+        path = folder / file_name
+        path.write_text("\n".join([COMMENT] + lines) + "\n")
+        sizes[file_name] = path.stat().st_size
+    return sizes, notes
+
+
 BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -1061,7 +1183,13 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the test vector cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     arguments = parser.parse_args()
-    for name in arguments.names or BUILDERS:
+    for name in arguments.names or list(BUILDERS) + [SWEEP_FOLDER]:
+        if name == SWEEP_FOLDER:
+            sizes, notes = write_sweeps()
+            print(f"{name}: " + ", ".join(f"{file_name} {size}" for file_name, size in sizes.items()))
+            for note in notes:
+                print(f"  {note}")
+            continue
         case = BUILDERS[name]()
         sizes = case.write()
         result = case.result

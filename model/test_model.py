@@ -180,6 +180,79 @@ def test_assignment_takes_the_first_compatible_unused_back():
     assert [(front.lowest, back.lowest) for front, back in pairs] == [(8, 6), (4, 9)]
 
 
+# lane register writes during traffic
+
+def strip_hits(setup, high, low, writes=(), strip_in_lane=0, period=4):
+    """Hits of lane 0 with thresholds of 1000, samples of one strip from the period on, and writes at
+    edges counted from that strip's high-gain sample in the period."""
+    high_channel = model.channel_number(0, strip_in_lane, model.HIGH)
+    thresholds = [(0x110 + slot, 1000) for slot in range(model.SLOTS)]
+    registers = model.Registers.from_writes(thresholds + list(setup))
+    traces = [[0] * 48 for _ in range(model.CHANNELS)]
+    for channel, samples in ((high_channel, high), (high_channel + 1, low)):
+        for index, value in enumerate(samples):
+            traces[channel][period + index] = value
+    stimulus = model.Stimulus.from_traces(traces)
+    first = model.SLOTS * period + 2 * strip_in_lane
+    timed = [(first + edge, address, data) for edge, address, data in writes]
+    return [(hit.strip_in_lane, hit.gain_range, hit.amplitude, hit.sample - period)
+            for hit in model.shape_lanes(registers, stimulus, 47, timed) if hit.lane == 0]
+
+
+def test_delay_write_after_the_trigger_drops_its_flat_top():
+    setup = [(0x100, 0x00060001)]
+    assert strip_hits(setup, [2500], [312]) == [(0, model.HIGH, 0, 6)]
+    assert strip_hits(setup + [(0x100, 0x00000001)], [2500], [312]) == [(0, model.HIGH, 2500, 0)]
+    for edge in (-20, -16, -15, -1, 0, 1, 2, 3, 8, 13, 15, 16, 17, 50, 95, 96):
+        assert strip_hits(setup, [2500], [312], [(edge, 0x100, 0x00000001)]) == [], edge
+    for edge in (97, 98, 112, 113):
+        assert strip_hits(setup, [2500], [312], [(edge, 0x100, 0x00000001)]) == [(0, model.HIGH, 0, 6)], edge
+
+
+def test_pole_zero_write_after_the_flat_top_sample_keeps_the_old_factor():
+    setup = [(0x100, 0x00020001)]
+    high, low = [3000, 3000, 16383], [400, 400, 800]
+    assert strip_hits(setup + [(0x101, 0x0FA00FA0)], high, low) == [(0, model.LOW, 262143, 2)]
+    for edge in (-4, 0, 1, 16, 17, 31, 32):
+        assert strip_hits(setup, high, low, [(edge, 0x101, 0x0FA00FA0)]) == [], edge
+    for edge in (33, 34, 37, 47, 48, 49, 59):
+        assert strip_hits(setup, high, low, [(edge, 0x101, 0x0FA00FA0)]) == [(0, model.LOW, 800, 2)], edge
+
+
+def test_rise_and_flat_write_gives_the_old_flat_top_or_none():
+    setup = [(0x100, 0x00010203)]
+    assert strip_hits(setup, [2000], [0]) == [(0, model.HIGH, 4000, 1)]
+    assert strip_hits(setup + [(0x100, 0x00010001)], [2000], [0]) == [(0, model.HIGH, 0, 1)]
+    edges = (-4, 0, 1, 5, 12, 15, 16, 17, 18, 31, 32, 33, 39)
+    outcomes = {edge: strip_hits(setup, [2000], [0], [(edge, 0x100, 0x00010001)]) for edge in edges}
+    assert all(found == [] for edge, found in outcomes.items() if edge <= 16)
+    assert all(found == [(0, model.HIGH, 4000, 1)] for edge, found in outcomes.items() if edge > 16)
+
+
+def test_restart_is_made_strip_by_strip():
+    # the write's edge falls between the two strips' flat-top samples
+    setup = [(0x100, 0x00010001)]
+    for strip_in_lane, found in ((0, [(0, model.HIGH, 0, 1)]), (1, [])):
+        assert strip_hits(setup, [2500], [0], [(17 - 2 * strip_in_lane, 0x101, 0)], strip_in_lane) == found
+
+
+def test_scale_and_sat_code_apply_from_the_edge_of_each_channel():
+    setup = [(0x100, 0x00000001)]
+    for edge, amplitude in ((-3, 1250), (0, 1250), (1, 2500), (5, 2500)):
+        assert strip_hits(setup, [2500], [312], [(edge, 0x102, 0x00000101)]) == [(0, model.HIGH, amplitude, 0)]
+    for edge, found in ((0, (model.LOW, 312)), (1, (model.HIGH, 2500))):
+        assert strip_hits(setup, [2500], [312], [(edge, 0x005, 2000)]) == [(0, *found, 0)]
+    saturated = setup + [(0x005, 2000)]
+    for edge, amplitude in ((0, 156), (1, 156), (2, 312)):
+        assert strip_hits(saturated, [2500], [312], [(edge, 0x102, 0x00000100)]) == [(0, model.LOW, amplitude, 0)]
+
+
+def test_lowered_threshold_counts_as_a_rise_against_the_one_then_in_force():
+    setup = [(0x100, 0x00000001), (0x110, 2000)]
+    assert strip_hits(setup, [1500] * 8, [0] * 8) == []
+    assert strip_hits(setup, [1500] * 8, [0] * 8, [(32, 0x110, 1000)]) == [(0, model.HIGH, 1500, 2)]
+
+
 # fifo, arbiter and windows
 
 def make_hit(lane, edge):
@@ -215,11 +288,47 @@ def test_windows_open_close_and_drop_duplicates():
     assert windows[1].tables == [{3: 10}, {4: 10}]
 
 
-def test_record_commits_32_cycles_after_close():
+# event buffer, with event_ready high
+
+def drain(offers):
     buffer = model.EventBuffer()
-    assert buffer.offer(1000, [0, 1, 2]) == (1032, 1036)
-    assert buffer.offer(1016, [0] * 17) == (1048, 1052)
-    assert buffer.offer(1032, [0]) == (1064, 1069)
+    records = [buffer.offer(close, words, slots) for close, words, slots in offers]
+    buffer.drain()
+    return buffer, records
+
+
+def test_empty_buffer_sends_the_header_at_36_and_the_first_pair_at_39():
+    _, records = drain([(1000, 4, [0, 1, 2]), (1100, 1, []), (1200, 17, list(range(16)))])
+    assert [record.commit_edge for record in records] == [1032, 1132, 1232]
+    assert records[0].transfers == [1036, 1039, 1040, 1041]
+    assert records[1].transfers == [1136]
+    assert records[2].transfers == [1236] + list(range(1239, 1254 + 1))
+
+
+def test_header_read_ahead_follows_without_a_gap():
+    _, (first, second) = drain([(1000, 17, list(range(16))), (1016, 4, [2, 5, 9])])
+    assert first.transfers[-1] == 1054
+    assert second.transfers == [1055, 1056, 1057, 1058]
+
+
+def test_writer_on_the_memory_delays_one_pair_word():
+    # the third record's pair in slot 0 is written into memory 0 at edge 1032 + 14
+    _, (first, second, third) = drain([(1000, 17, list(range(16))), (1016, 1, []), (1032, 2, [0])])
+    assert first.transfers == [1036] + list(range(1039, 1048 + 1)) + list(range(1050, 1055 + 1))
+    assert second.transfers == [1056]
+    assert third.transfers == [1068, 1071]
+
+
+def test_full_windows_every_16_cycles_drop_as_the_rtl_does():
+    # the RTL drops window 89 first, then every third, under the same stream
+    buffer, records = drain([(1000 + 16 * index, 17, list(range(16))) for index in range(120)])
+    dropped = [index for index, record in enumerate(records) if record is None]
+    assert dropped == list(range(89, 120, 3))
+
+    sent = [record.transfers for record in records if record]
+    edges = [edge for transfers in sent for edge in transfers]
+    assert edges == sorted(edges) and len(set(edges)) == len(edges)
+    assert buffer.least_free < model.RECORD_WORDS
 
 
 # registers and the slot check
@@ -321,6 +430,24 @@ def test_write_clears_only_its_own_counter():
     assert check.counters.read(SLOT_SLIPS) == 0 and check.counters.read(0x012) == 2
 
 
+def test_counters_count_at_their_own_edges():
+    window = model.Window(500, 516)
+    hit = make_hit(0, 0)
+    result = model.Result([], [], [], [window], [model.Record(window, [0], 548, 552, 552, [])],
+                          [model.Drop(340, hit, "fifo")], [model.Drop(507, hit, "duplicate")], [], [window], 0)
+    assert result.counter_events() == [(340, "FIFO_DROPS"), (508, "DUPLICATE_HITS"), (518, "WINDOWS"),
+                                       (518, "WINDOWS_DROPPED")]
+
+    # a write to WINDOWS at e_c + 2 loses the accepted window and keeps the dropped one
+    events = {}
+    for edge, name in result.counter_events():
+        events.setdefault(edge, {})[name] = events.get(edge, {}).get(name, 0) + 1
+    counters = model.StatusCounters()
+    for edge in sorted(events):
+        counters.edge(events[edge], model.COUNTERS["WINDOWS"] if edge == 518 else None)
+    assert [counters.read(address) for address in range(0x010, 0x014)] == [1, 1, 0, 1]
+
+
 def test_count_after_the_last_edge_equals_the_slips():
     sequence = make_cases.Sequence(1414)
     for _ in range(50):
@@ -342,6 +469,14 @@ def test_committed_cases_are_current(tmp_path):
         for file_name in ("registers.hex", "stimulus.hex", "expected.hex"):
             assert filecmp.cmp(tmp_path / name / file_name, make_cases.ROOT / "tests" / "cases" / name / file_name,
                                shallow=False), f"{name}/{file_name}"
+
+
+def test_committed_lane_write_sweeps_are_current(tmp_path):
+    make_cases.write_sweeps(tmp_path)
+    folder = make_cases.ROOT / "tests" / "cases" / make_cases.SWEEP_FOLDER
+    for path in sorted(tmp_path.iterdir()):
+        assert filecmp.cmp(path, folder / path.name, shallow=False), path.name
+    assert sorted(path.name for path in folder.iterdir()) == sorted(path.name for path in tmp_path.iterdir())
 
 
 @pytest.mark.parametrize("name", list(make_cases.BUILDERS))

@@ -686,9 +686,19 @@ module brander_sem_tb;
              name, register_count, stimulus_count, stimulus_end_period, expected_records, expected_count, window_length);
   endtask
 
+  // each write is raised in the cfg_clk cycle in which the acknowledge of the one before fell
+  task automatic write_in_turn(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    reg_access(1'b1, address, data, 1'b1, 1'b0, unused, completed);
+    if (!completed)
+      fail($sformatf("write of %08h to %03h was not completed", data, address));
+  endtask
+
   task automatic configure_case();
+    align_to_cfg_clk();
     for (int index = 0; index < register_count; index++)
-      write_register(register_line[index][43:32], register_line[index][31:0]);
+      write_in_turn(register_line[index][43:32], register_line[index][31:0]);
   endtask
 
   // every lane has left its warm-up before period 0
@@ -948,6 +958,270 @@ module brander_sem_tb;
       fail("SCALE writes ahead of the pulses left the record unchanged");
     for (int lane = 0; lane < 8; lane++)
       write_register(scale_address(lane), scale_old[lane]);
+  endtask
+
+  // lane register writes timed against samples
+  // Each sweep of tests/cases/lane_writes/ pulses strips 0, 2, 4 and 6 of one
+  // front lane and of lane 4, and writes to the front lane around the pulses.
+  // The write's edge lies between the rise of reg_req and the rise of reg_ack,
+  // so a trial passes when its record is the model's for some edge there.
+  localparam int SWEEPS = 3;
+  localparam int SWEEP_TRIALS = 5;
+  localparam int SWEEP_LINES = 512;
+  localparam int SWEEP_OFFSETS = 128;
+  localparam int SWEEP_STRIPS = 4;
+  localparam int SWEEP_WARMUP_PERIODS = 67;
+  localparam int SWEEP_SPACING_PERIODS = 16;
+
+  string sweep_name [SWEEPS] = '{"delay", "pole_zero", "rise_flat"};
+
+  // The first core_clk edge after the request comes this many edges after the
+  // high-gain sample of the lane's strip 0 in the first trial, and one edge later
+  // in each next trial. The write follows that edge by about ten edges.
+  int sweep_first_request [SWEEPS] = '{2, 28, 74};
+
+  logic [43:0] sweep_write [SWEEPS][2];
+  logic [43:0] sweep_line [SWEEPS][SWEEP_LINES];
+  int sweep_lines [SWEEPS];
+  logic [63:0] sweep_word [SWEEPS][SWEEP_LINES];
+  int sweep_record [SWEEPS][SWEEP_OFFSETS + 1];
+  int sweep_offset_first [SWEEPS];
+  int sweep_offset_count [SWEEPS];
+  logic [43:0] file_line [SWEEP_LINES];
+  logic [63:0] file_word [SWEEP_LINES];
+
+  longint trial_start [SWEEPS][SWEEP_TRIALS + 1];
+  longint trial_request [SWEEPS][SWEEP_TRIALS + 1];
+  longint trial_acknowledge [SWEEPS][SWEEP_TRIALS + 1];
+
+  function automatic int read_line_file(input string path);
+    foreach (file_line[index])
+      file_line[index] = '0;
+    if (!readable(path)) begin
+      fail($sformatf("%s is missing", path));
+      return 0;
+    end
+    $readmemh(path, file_line);
+    foreach (file_line[index])
+      if (file_line[index] === '1)
+        return index;
+    fail($sformatf("%s has no terminator", path));
+    return 0;
+  endfunction
+
+  // the first record holds with the timed value in force long before the pulses, the
+  // others follow for the write edges in order, with the offset in the time stamp field
+  function automatic void load_sweep(input int sweep);
+    string prefix;
+    int count;
+    int pairs;
+    int records;
+    prefix = {"tests/cases/lane_writes/", sweep_name[sweep]};
+    if (read_line_file({prefix, "_writes.hex"}) != 2)
+      fail($sformatf("%s_writes.hex must hold the restore and the timed write", prefix));
+    sweep_write[sweep] = '{file_line[0], file_line[1]};
+    sweep_lines[sweep] = read_line_file({prefix, "_stimulus.hex"});
+    foreach (file_line[index])
+      sweep_line[sweep][index] = file_line[index];
+
+    foreach (file_word[index])
+      file_word[index] = '0;
+    if (readable({prefix, "_expected.hex"}))
+      $readmemh({prefix, "_expected.hex"}, file_word);
+    count = -1;
+    foreach (file_word[index])
+      if (file_word[index] === '1) begin
+        count = index;
+        break;
+      end
+    records = 0;
+    for (int index = 0; index >= 0 && index < count && records <= SWEEP_OFFSETS; index += 1 + pairs) begin
+      pairs = file_word[index][62:58];
+      sweep_record[sweep][records] = index;
+      if (records == 1)
+        sweep_offset_first[sweep] = int'(signed'(file_word[index][47:0]));
+      else if (records > 1 && int'(signed'(file_word[index][47:0])) != sweep_offset_first[sweep] + records - 1)
+        fail($sformatf("%s_expected.hex: record %0d is not for the next write edge", prefix, records));
+      records++;
+    end
+    if (count < 0 || records < 2 || records > SWEEP_OFFSETS)
+      fail($sformatf("%s_expected.hex must hold the records of a whole table", prefix));
+    sweep_offset_count[sweep] = records - 1;
+    foreach (file_word[index])
+      sweep_word[sweep][index] = file_word[index];
+  endfunction
+
+  // the first period start from earliest on at which a request raised 5 ns after a
+  // cfg_clk edge has its first core_clk edge offset edges after the period start
+  function automatic longint sweep_start(input longint earliest, input int offset, output realtime request_time);
+    longint start;
+    start = earliest;
+    while ((start - slot_origin) % 16 != 0)
+      start++;
+    for (int tries = 0; tries < 32; tries++) begin
+      request_time = next_cfg_rise(edge_time(start + offset - 1) - CFG_DRIVE_NS) + CFG_DRIVE_NS;
+      if (request_time < edge_time(start + offset))
+        return start;
+      start += 16;
+    end
+    fail($sformatf("no period start puts a request %0d edges after it", offset));
+    return start;
+  endfunction
+
+  task automatic drive_sweep_pulses(input int sweep, input longint start);
+    for (int line = 0; line < sweep_lines[sweep]; line++) begin
+      wait_past_edge(start + 16 * longint'(sweep_line[sweep][line][43:24]) - 1);
+      channel_value[sweep_line[sweep][line][22:16]] = sweep_line[sweep][line][13:0];
+    end
+  endtask
+
+  // the pulses, with the timed write unless trial is SWEEP_TRIALS
+  task automatic sweep_trial(input int sweep, input int trial, input longint earliest);
+    realtime request_time;
+    longint start;
+    logic [31:0] unused;
+    bit completed;
+    if (trial < SWEEP_TRIALS) begin
+      start = sweep_start(earliest, sweep_first_request[sweep] + trial, request_time);
+    end else begin
+      start = earliest;
+      while ((start - slot_origin) % 16 != 0)
+        start++;
+    end
+    trial_start[sweep][trial] = start;
+    fork
+      drive_sweep_pulses(sweep, start);
+      if (trial < SWEEP_TRIALS) begin
+        #(request_time - $realtime);
+        reg_access(1'b1, sweep_write[sweep][1][43:32], sweep_write[sweep][1][31:0], 1'b1, 1'b0, unused, completed);
+        if (!completed)
+          fail($sformatf("%s trial %0d: the timed write was not acknowledged", sweep_name[sweep], trial));
+        trial_request[sweep][trial] = start + longint'($ceil((request_time - edge_time(start)) / core_period_ns));
+        trial_acknowledge[sweep][trial] = start + longint'($floor((ack_rise_time - edge_time(start)) / core_period_ns));
+      end
+    join
+  endtask
+
+  function automatic bit same_record(input int sweep, input int first, input int received);
+    int pairs;
+    pairs = sweep_word[sweep][first][62:58];
+    if (received_word[received][62:54] !== sweep_word[sweep][first][62:54] || received + pairs >= received_count)
+      return 1'b0;
+    for (int pair = 1; pair <= pairs; pair++)
+      if (received_word[received + pair] !== sweep_word[sweep][first + pair])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string front_hits(input int header);
+    string text;
+    text = (received_word[header][62:58] == 0) ? "no pair" : "front strip and energy";
+    for (int pair = 1; pair <= received_word[header][62:58] && header + pair < received_count; pair++)
+      text = {text, $sformatf(" %0d:%0d", received_word[header + pair][21:17], received_word[header + pair][61:42])};
+    return text;
+  endfunction
+
+  task automatic check_lane_write_timing();
+    longint ready [SWEEPS];
+    longint next_start;
+    int received;
+    int pairs;
+    int table_pairs;
+    bit matched;
+    bit table_hit [SWEEPS];
+    bit table_miss [SWEEPS];
+    int hits [SWEEPS];
+    int misses [SWEEPS];
+    int lowest;
+    int highest;
+    arm_watchdog(1.0e6);
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      load_sweep(sweep);
+      for (int line = 0; line < sweep_lines[sweep]; line++)
+        channel_value[sweep_line[sweep][line][22:16]] = '0;
+    end
+    if (read_line_file("tests/cases/lane_writes/registers.hex") == 0)
+      return;
+    align_to_cfg_clk();
+    for (int index = 0; file_line[index] !== '1; index++) begin
+      write_in_turn(file_line[index][43:32], file_line[index][31:0]);
+      if (file_line[index][43:32] == WINDOW)
+        window_length = stored_window(file_line[index][31:0]);
+    end
+    restart_stream(STREAM_COLLECT);
+
+    // the sweeps take turns, and each lane is restored and warmed up between its own trials
+    foreach (ready[sweep])
+      ready[sweep] = core_edge + 16 * SWEEP_WARMUP_PERIODS;
+    next_start = core_edge;
+    for (int trial = 0; trial <= SWEEP_TRIALS; trial++)
+      for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+        sweep_trial(sweep, trial, (ready[sweep] > next_start) ? ready[sweep] : next_start);
+        next_start = trial_start[sweep][trial] + 16 * SWEEP_SPACING_PERIODS;
+        if (trial < SWEEP_TRIALS - 1)
+          write_register(sweep_write[sweep][0][43:32], sweep_write[sweep][0][31:0]);
+        ready[sweep] = core_edge + 16 * SWEEP_WARMUP_PERIODS;
+      end
+    wait_until_edge(next_start + 16 * SWEEP_SPACING_PERIODS);
+
+    // one record a trial, in the order of the trials
+    received = 0;
+    foreach (hits[sweep]) begin
+      hits[sweep] = 0;
+      misses[sweep] = 0;
+      table_hit[sweep] = 1'b0;
+      table_miss[sweep] = 1'b0;
+    end
+    for (int trial = 0; trial <= SWEEP_TRIALS; trial++)
+      for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+        if (received >= received_count) begin
+          fail($sformatf("%s trial %0d: no record", sweep_name[sweep], trial));
+          continue;
+        end
+        pairs = received_word[received][62:58];
+        if (!received_word[received][63]
+            || longint'(received_word[received][47:0]) < trial_start[sweep][trial] - sync_edge
+            || longint'(received_word[received][47:0]) >= trial_start[sweep][trial] + 16 * SWEEP_SPACING_PERIODS - sync_edge)
+          fail($sformatf("%s trial %0d: word %0d (%016h) is not the header of the trial's window", sweep_name[sweep], trial,
+                         received, received_word[received]));
+        if (trial == SWEEP_TRIALS) begin
+          if (!same_record(sweep, 0, received))
+            fail($sformatf("%s: record of %s with the timed value in force long before, not the model's",
+                           sweep_name[sweep], front_hits(received)));
+          received += 1 + pairs;
+          continue;
+        end
+        lowest = int'(trial_request[sweep][trial] - trial_start[sweep][trial]);
+        highest = int'(trial_acknowledge[sweep][trial] - trial_start[sweep][trial]);
+        matched = 1'b0;
+        for (int offset = lowest; offset <= highest; offset++) begin
+          if (offset < sweep_offset_first[sweep] || offset >= sweep_offset_first[sweep] + sweep_offset_count[sweep]) begin
+            fail($sformatf("%s trial %0d: write edge %0d after the sample is outside the model's table",
+                           sweep_name[sweep], trial, offset));
+            break;
+          end
+          table_pairs = sweep_word[sweep][sweep_record[sweep][offset - sweep_offset_first[sweep] + 1]][62:58];
+          table_hit[sweep] |= table_pairs > 0;
+          table_miss[sweep] |= table_pairs < SWEEP_STRIPS;
+          matched |= same_record(sweep, sweep_record[sweep][offset - sweep_offset_first[sweep] + 1], received);
+        end
+        if (!matched)
+          fail($sformatf("%s trial %0d: the model gives no record of %s for a write edge %0d to %0d after the sample",
+                         sweep_name[sweep], trial, front_hits(received), lowest, highest));
+        hits[sweep] += pairs;
+        misses[sweep] += SWEEP_STRIPS - pairs;
+        received += 1 + pairs;
+      end
+
+    // the hits on both sides of the restart, where the model allows both
+    for (int sweep = 0; sweep < SWEEPS; sweep++) begin
+      $display("%s: %0d trials, %0d strips with a hit and %0d without", sweep_name[sweep], SWEEP_TRIALS, hits[sweep],
+               misses[sweep]);
+      if (table_hit[sweep] && hits[sweep] == 0)
+        fail($sformatf("%s: no strip kept its hit over the sweep", sweep_name[sweep]));
+      if (table_miss[sweep] && misses[sweep] == 0)
+        fail($sformatf("%s: every strip kept its hit over the sweep", sweep_name[sweep]));
+    end
   endtask
 
   function automatic logic [31:0] sweep_value(input int step);
@@ -1435,6 +1709,78 @@ module brander_sem_tb;
     report_latency();
   endtask
 
+  // core reset against a held cal_ram write
+  // The calibrator holds a cal_ram write for one edge after the write's strobe and
+  // performs it at the next. core_rst_n falls in the low phase before each edge
+  // around that one, and the write is performed again after the reset. Each trial
+  // writes another word, and the memory holds the case's words from its last run.
+  localparam int CAL_RESET_FIRST = 5;
+  localparam int CAL_RESET_LAST = 16;
+
+  task automatic run_cal_ram_resets();
+    real before_edge [4];
+    logic [31:0] word [256];
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit written [256];
+    bit completed;
+    int target;
+    int trial;
+    int held;
+    longint request_edge;
+    realtime fall_time;
+    arm_watchdog(1.0e6);
+    foreach (word[index]) begin
+      word[index] = 'x;
+      written[index] = 1'b0;
+    end
+    for (int index = 0; index < register_count; index++)
+      if (register_line[index][43:40] == 4'h8)
+        word[register_line[index][39:32]] = register_line[index][31:0];
+    foreach (word[index])
+      if ($isunknown(word[index])) begin
+        fail($sformatf("the case leaves cal_ram word %02h unwritten", index));
+        return;
+      end
+
+    before_edge = '{0.3, 1.1, 2.2, 3.4};
+    trial = 0;
+    held = 0;
+    foreach (before_edge[phase])
+      for (int edge_offset = CAL_RESET_FIRST; edge_offset <= CAL_RESET_LAST; edge_offset++) begin
+        target = (5 + 7 * trial) % 256;
+        value = ~word[target] ^ 32'(trial);
+        align_to_cfg_clk();
+        request_edge = core_edge + 1;
+        fall_time = edge_time(request_edge + edge_offset) - before_edge[phase];
+        fork
+          reg_access(1'b1, cal_address(target / 128, target % 128), value, 1'b1, 1'b0, unused, completed);
+          begin
+            #(fall_time - $realtime);
+            pulse_core_reset(3.0 * core_period_ns);
+          end
+        join
+        if (!completed)
+          fail($sformatf("cal_ram write with a core reset %0.1f ns before edge %0d was not acknowledged",
+                         before_edge[phase], edge_offset));
+        held += ack_rise_time > core_reset_fall_time;
+        word[target] = value;
+        written[target] = 1'b1;
+        trial++;
+      end
+    $display("cal_ram writes with a core reset: %0d trials, %0d acknowledged after the reset", trial, held);
+    if (held == 0)
+      fail("no cal_ram write was held over the core reset");
+
+    // every word, the ones written and the others
+    for (int index = 0; index < 256; index++) begin
+      reg_access(1'b0, cal_address(index / 128, index % 128), 32'h0, 1'b1, 1'b0, value, completed);
+      if (!completed || value !== word[index])
+        fail($sformatf("cal_ram word %02h reads %08h after the core resets, expected %s %08h", index, value,
+                       written[index] ? "its new value" : "its value from the case", word[index]));
+    end
+  endtask
+
   // back-pressure until windows drop, then a random stream
   int record_received_at [MAX_RECORDS];
   int record_memory [MAX_RECORDS];
@@ -1848,6 +2194,7 @@ module brander_sem_tb;
         load_case(test_name);
         run_loaded_case();
         check_scale_timing();
+        check_lane_write_timing();
         report_latency();
       end
       "range", "clusters", "clamp", "window_max", "fifo_drop", "warmup_tail": run_vector_case(test_name, 1'b0);
@@ -1856,6 +2203,7 @@ module brander_sem_tb;
       "resets": begin
         run_access_resets();
         run_traffic_resets((case_name == "") ? "latency" : case_name);
+        run_cal_ram_resets();
       end
       "backpressure": begin
         if (case_name != "") begin
