@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open, R6 a finding on release 1.1's interface, R7 to R14 the findings on release 1.2's layout and records that release 1.3 answers, R15 and R16 findings on release 1.3's first release run (run 040), and R17 to R19 findings on its second (run 046). The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. Each finding below has the case that failed, its severity, the fix now in the specification, and the test or run that covers it. A second review of the plan added four cases (R1 to R4). R5 is the requirement that release 1.0 left open, R6 a finding on release 1.1's interface, R7 to R14 the findings on release 1.2's layout and records that release 1.3 answers, R15 and R16 findings on release 1.3's first release run (run 040), R17 to R19 findings on its second (run 046), and R20 and R21 findings on release 1.3's RTL. The tests named here are runs of the top-level testbench (``+test=NAME``), self-tests of the reference model (``model/test_model.py``), or flow runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - moderate
      - Hard keep-outs 30 um wide beside each event RAM's inner side, and the SRAM tie cells in front of their pins. The corners keep 6 of the 7 tracks that remain over the reserves (open).
      - runs 052 to 055 (global route of each version), run 056
+   * - R20
+     - A ``SHAPE`` or ``POLE_ZERO`` write reached samples already in the lane pipeline, since the history read address and the masks (stages 1 to 3), the pole-zero factor (stage 5) and the trigger's DELAY (stage 12) read the registers directly, while the strip restarted only at its next high-gain sample. A DELAY 0 write just after a trigger taken with DELAY 6 gave a hit at the trigger sample, an M write just after a low-gain flat-top sample scaled it (262,143 for 800), and an R and F write just before a flat-top sample gave an amplitude of neither setting. ``SAT_CODE`` reached stage 4 in the same way.
+     - serious
+     - A strip takes new ``SHAPE`` and ``POLE_ZERO`` values at its restart, and samples taken before it use the old ones, which the lane keeps (specification, Shaper lane). ``SAT_CODE`` writes wait, as ``SCALE`` and ``THRESHOLD`` writes do, so every lane register applies from one edge on.
+     - ``latency`` (the ``delay``, ``pole_zero`` and ``rise_flat`` sweeps of timed writes against the model's records); model self-tests
+   * - R21
+     - The core reset's asynchronous assertion reached the enable, write and address pins of ``cal_ram`` through the calibrator's held access, its bank register, the arbiter and the lane FIFOs, so a reset falling in the macro's setup window before the edge that performs a register write could write the held data into another word, and nothing at the ports shows it.
+     - serious
+     - The flip-flops that drive those pins, and the register bus into the calibrator, take a copy of the core reset whose assertion follows ``core_clk`` (specification, Clocks and resets), and the ``cal_ram`` wrapper asserts that its enable, write and address never change while ``core_clk`` is low.
+     - ``resets`` (48 held ``cal_ram`` writes, each met by a core reset falling 0.3 to 3.4 ns before the edge that performs it, with all 256 words read back)

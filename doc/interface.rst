@@ -169,7 +169,7 @@ Slot check
 
 A slip is an edge at which the sample input takes a ``sample_slot`` other than the slot that it took at the previous edge plus 1, modulo 16. A repeated slot, a slot sequence run backwards and a jump are each one slip at every edge that breaks the rule; a sequence that resumes counting from the slot after a slip is a single slip. The first sample taken after a core reset (at the second edge after ``core_rst_n`` rises) has no predecessor and is not a slip; the sample after it is compared with it.
 
-``SLOT_SLIPS`` counts the slips like the other status counters (saturating at 0xFFFFFFFF, cleared by a write). A slip at the edge that takes the sample is counted at the next edge, and a write to ``SLOT_SLIPS`` that takes effect at that next edge clears the counter and loses the slip from the count, as for every status counter (Where requests meet). The register port's timing does not fix, at the ports, the edge at which a write takes effect, so software that clears the counter reads it again later to learn of slips after the write.
+``SLOT_SLIPS`` counts the slips like the other status counters (saturating at 0xFFFFFFFF, cleared by a write). A slip at the edge that takes the sample is counted at the next edge, and a write to ``SLOT_SLIPS`` that takes effect at that next edge clears the counter and loses the slip from the count, as for every status counter (Where requests meet). The ports do not fix the write's edge (Register port), so software that clears the counter reads it again later to learn of slips after the write.
 
 Samples are unsigned 14-bit codes (offset binary). Each channel is sampled every 16 cycles (7.8125 MS/s). "Sample n of a channel" counts that channel's samples.
 
@@ -190,7 +190,7 @@ Each lane has its own shaping registers (``SHAPE``, ``POLE_ZERO``, ``SCALE``) an
 
 The channel therefore starts from a zero history at each restart, and after 2R+F samples its output depends only on its last 2R+F samples. A constant input B gives a constant output R(R+F)B, which thresholds and the calibration offset absorb.
 
-A restart happens for every channel of a lane at the release of the core reset, and at a write to that lane's ``SHAPE`` or ``POLE_ZERO`` register. Restarts are made strip by strip: both channels of a strip restart at the strip's first high-gain sample taken after the write (its first or second sample after the write's edge at the port, which one is not specified). A restart returns the strip to idle, so a flat-top sample still pending is not reported. Triggers are blocked on a strip while m < 64 for either of its channels (the warm-up), at sample n itself as well as at n-1. A pulse in progress when the warm-up ends is not reported: the channel must first be seen below its threshold.
+A restart happens for every channel of a lane at the release of the core reset, and at a write to that lane's ``SHAPE`` or ``POLE_ZERO`` register. Restarts are made strip by strip: both channels of a strip restart at the strip's first high-gain sample taken at the pins from the write's edge on (Register port). A strip takes new ``SHAPE`` and ``POLE_ZERO`` values at its restart, and samples taken before it use the old ones. A restart returns the strip to idle, so a flat-top sample still pending is not reported. Triggers are blocked on a strip while m < 64 for either of its channels (the warm-up), at sample n itself as well as at n-1. A pulse in progress when the warm-up ends is not reported: the channel must first be seen below its threshold.
 
 Trigger and flat-top sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +209,7 @@ Hits
 
 A hit carries its lane, strip, range and amplitude. It is written into the lane's hit FIFO (4 entries) at edge e + 20, where e is the edge that took the strip's low-gain sample of sample period n_f at the pins. If the FIFO holds 4 hits just before that edge, the hit is dropped and counted in ``FIFO_DROPS`` (a read at the same edge does not make room).
 
-A register write to a lane applies to the samples taken at the pins from the first or second sample after the write, as stated for each register under Where requests meet. ``SAT_CODE`` applies likewise.
+A write to ``SCALE``, ``THRESHOLD`` or ``SAT_CODE`` applies to every sample taken at the pins from the write's edge on, the same edge for every channel.
 
 The hit arbiter grants at most one hit a cycle, round robin: after lane j, lanes j+1, j+2, ..., j+8 (modulo 8) are tried in order, and a lane is granted at edge g if its FIFO held a hit just before g. After a core reset lane 0 comes first. No hit is granted at an edge at which the register port uses ``cal_ram``.
 
@@ -272,7 +272,7 @@ Header word:
    * - 56
      - back overflow
    * - 55
-     - hits lost: a hit was dropped (FIFO full or duplicate strip) after the close of the previous accepted window and up to this window's close
+     - hits lost: a hit was dropped (FIFO full or duplicate strip) at an edge after the previous accepted window's close edge and up to and including this window's close edge e_c
    * - 54
      - window dropped: a window was dropped after the previous accepted window
    * - 53:48
@@ -307,19 +307,21 @@ Pair word:
 Latency
 ~~~~~~~
 
-Every record commits (all its words written and visible to the reader) at edge e_c + L, with L = 32 for every window, whatever its pair count. With an empty buffer and ``event_ready`` high, the header is transferred (``event_valid`` and ``event_ready`` both high) at edge e_c + L + D, with D = 4. Pair words follow in the next cycles while ``event_ready`` stays high. With the time stamp ts and the edge e_s of ``time_sync``, a testbench finds L at the port as e_x - (e_s + ts) - W - D, where e_x is the header's transfer edge.
+Every record commits (all its words written and visible to the reader) at edge e_c + L, with L = 32 for every window, whatever its pair count. With an empty buffer and ``event_ready`` high, the header is transferred (``event_valid`` and ``event_ready`` both high) at edge e_c + L + D, with D = 4. The first pair word follows at edge e_c + L + D + 3, and the others in the next cycles while ``event_ready`` stays high, unless the writer delays them (Event buffer and stream). With the time stamp ts and the edge e_s of ``time_sync``, a testbench finds L at the port as e_x - (e_s + ts) - W - D, where e_x is the header's transfer edge.
 
 Event buffer and stream
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Records alternate between two 512-word memories, one record to each in turn. At close, if the memory next in turn has fewer than 1 + ``CLUSTERS`` free words, the window is dropped whole, counted in ``WINDOWS_DROPPED``, and flagged in the next accepted header. The turn moves only when a window is accepted. Words count as free from the edge at which the reader has read them.
+Records alternate between two 512-word memories, one record to each in turn. At close, if the memory next in turn has fewer than 1 + ``CLUSTERS`` free words, the window is dropped whole, counted in ``WINDOWS_DROPPED``, and flagged in the next accepted header. The turn moves only when a window is accepted. A word counts as free if the reader has read it at e_c or earlier.
 
-The reader sends records in window order. ``event_data`` and ``event_valid`` hold until the word is taken, at an edge where both ``event_valid`` and ``event_ready`` are high. ``event_valid`` may fall between the words of a record. In a cycle in which the writer and the reader want the same memory, the reader waits. Windows every 16 cycles are sustained with up to 14 pairs a window when ``event_ready`` stays high; fuller windows are absorbed by the buffer and then dropped whole.
+The reader reads ahead of the port. Up to four words that it has read wait in its output stages, and besides these it holds at most one header of each memory, because it reads the next record's header from the other memory while it sends a record. At most five words of one memory are therefore read and not yet taken, so a window may be accepted or dropped when its memory has 12 to 16 free words as counted by the words taken at the port up to e_c.
+
+The reader sends records in window order. ``event_data`` and ``event_valid`` hold until the word is taken, at an edge where both ``event_valid`` and ``event_ready`` are high. In a cycle in which the writer and the reader want the same memory, the reader waits. Between the words of a record ``event_valid`` is low for at most two cycles after a header that was not read ahead, and for at most one more cycle for each cycle in which the writer uses the record's memory. Windows every 16 cycles are sustained with up to 14 pairs a window when ``event_ready`` stays high; fuller windows are absorbed by the buffer and then dropped whole.
 
 Register port
 -------------
 
-The port is a four-phase handshake on ``cfg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then drops ``reg_req``, and the block drops ``reg_ack`` after that. ``reg_rdata`` is valid while ``reg_ack`` is high. ``reg_ack`` changes only at ``cfg_clk`` edges, except that ``cfg_rst_n`` clears it at once. The master raises the next ``reg_req`` only after ``reg_ack`` has fallen. Every access is performed in the core within a few core cycles of its request; ``reg_ack`` follows it through two synchronizers each way, so an access takes about four ``cfg_clk`` cycles.
+The port is a four-phase handshake on ``cfg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then drops ``reg_req``, and the block drops ``reg_ack`` after that. ``reg_rdata`` is valid while ``reg_ack`` is high. ``reg_ack`` changes only at ``cfg_clk`` edges, except that ``cfg_rst_n`` clears it at once. The master raises the next ``reg_req`` only after ``reg_ack`` has fallen. The core performs every access at one ``core_clk`` edge a few cycles after the request, which for a write is the write's edge. That edge lies between the rise of ``reg_req`` and the rise of ``reg_ack``, and the ports do not fix it further. ``reg_ack`` follows the access through two synchronizers each way, so an access takes about four ``cfg_clk`` cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -343,7 +345,7 @@ Addresses are word addresses. All registers are in the ``core_clk`` domain. Unli
      - ``STATUS``
      - 7:0
      - 0xFF
-     - read only; bit i is 1 while lane i has a channel in warm-up
+     - read only; bit i is 1 while a channel of lane i has taken fewer than 65 samples since its restart (m < 64 at its last sample)
    * - 0x002
      - ``WINDOW``
      - 9:0
@@ -373,22 +375,22 @@ Addresses are word addresses. All registers are in the ``core_clk`` domain. Unli
      - ``FIFO_DROPS``
      - 31:0
      - 0
-     - hits dropped at a full lane FIFO (saturating)
+     - hits dropped at a full lane FIFO (saturating), each counted at its drop edge e + 20
    * - 0x011
      - ``DUPLICATE_HITS``
      - 31:0
      - 0
-     - second hits on one strip in one window (saturating)
+     - second hits on one strip in one window (saturating), each counted at the edge after it reaches the collector
    * - 0x012
      - ``WINDOWS``
      - 31:0
      - 0
-     - accepted windows (saturating)
+     - accepted windows (saturating), counted at e_c + 2
    * - 0x013
      - ``WINDOWS_DROPPED``
      - 31:0
      - 0
-     - dropped windows (saturating)
+     - dropped windows (saturating), counted at e_c + 2
    * - 0x014
      - ``SLOT_SLIPS``
      - 31:0
@@ -435,9 +437,9 @@ Where requests meet
    * - ``CAL_BANK`` write and a hit in flight
      - the bank is read at the grant edge: hits granted at the write's edge or earlier use the old bank
    * - ``SHAPE`` or ``POLE_ZERO`` write while pulses flow
-     - the lane restarts (see Shaping); hits whose flat-top sample was taken before the write are delivered as computed
+     - each strip restarts and takes the new values then (Shaping)
    * - ``SCALE``, ``THRESHOLD`` or ``SAT_CODE`` write while pulses flow
-     - applies from the first or second sample after the write (not specified which)
+     - applies from the write's edge on (Hits)
    * - ``WINDOW`` write while windows run
      - read at each window's opening edge; an open window keeps its length
    * - ``MATCH_A`` or ``MATCH_S`` write while windows run
@@ -447,7 +449,7 @@ Where requests meet
    * - writer and reader on one ``event_ram``
      - the writer goes first, and the reader waits a cycle
    * - status counter write and an event that counts
-     - the write clears the counter, and an event at the same edge is lost from the count
+     - the write clears the counter, and an event that the counter counts at the write's edge (Register map) is lost from the count
 
 Resets
 ------
@@ -455,7 +457,7 @@ Resets
 Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. ``scan_mode`` holds both released.
 
 Core reset alone (``core_rst_n`` low)
-   Every register returns to its reset value, every lane FIFO, strip table, pairing stage and the event buffer are emptied, and records not yet taken are lost. ``event_valid`` is low from the assertion until a new record is ready. The lanes restart their warm-up. Samples and ``time_sync`` are taken from the second edge after ``core_rst_n`` rises. On the register port, a pending request is held: ``reg_ack`` cannot rise while the port sees the core reset, and the access is performed after the reset ends, so its acknowledge always belongs to an access that took effect. An acknowledge that is already high stays high, with its read data, until ``reg_req`` falls. A write acknowledged before the core reset is undone by it.
+   Every register returns to its reset value, every lane FIFO, strip table, pairing stage and the event buffer are emptied, and records not yet taken are lost. ``event_valid`` is low from the assertion until a new record is ready. The lanes restart their warm-up. Samples and ``time_sync`` are taken from the second edge after ``core_rst_n`` rises. On the register port, a pending request is held: ``reg_ack`` cannot rise while the port sees the core reset, and the access is performed after the reset ends, so its acknowledge always belongs to an access that took effect. An acknowledge that is already high stays high, with its read data, until ``reg_req`` falls. A register write acknowledged before the core reset is undone by it. ``cal_ram`` keeps every word, and a ``cal_ram`` write in progress when the core reset is asserted is performed whole or not at all.
 
 Register port reset alone (``cfg_rst_n`` low)
    ``reg_ack`` falls at once and the port returns to idle. The captured address, data and direction are not reset, so the core never sees them change during an access. An access in flight is performed whole or not at all. The first access after the reset waits until the core has finished the previous one. The core's registers, windows and records are not touched.

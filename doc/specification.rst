@@ -98,6 +98,8 @@ The history SRAM (512 x 32, port A read, port B write) holds the last 32 raw sam
 
 Each strip needs two reads (x[n-R] and a[n-R-F]) and two writes (x[n] and a[n]) every 16 cycles, which is one read and one write a cycle on each port. The macro has no read-write conflict handling, and R + F = 32 reads the entry that the same sample period replaces, so every entry is read in an earlier cycle than the write that replaces it. The warm-up masks read values from before a restart (the interface's m >= R and m >= R+F rules), so no stale history or random power-up content reaches p or s, and the SRAMs need no clearing pass.
 
+A lane holds, beside its ``SHAPE`` and ``POLE_ZERO`` values, the set from before the last write to either of them. A flag travels with each channel through stages 1 to 12 and selects the set that its sample uses: the present one from the strip's restart on, the earlier one for the samples taken before it. A write moves every sample in flight to the earlier set. The register port spaces its writes more than 30 core cycles apart (an access takes about seven ``cfg_clk`` cycles), and a sample can stay on the earlier set for at most 28 edges after a write (16 to the last strip's restart and 12 stages to the trigger), so one earlier set is enough. An assertion in the lane fails a simulation that writes again while a sample still uses it. ``SCALE`` and ``THRESHOLD`` writes wait in the lane, and ``SAT_CODE`` writes in ``reg_bridge``, until the samples taken at the write edge reach the stage that reads them (stages 10, 11 and 4).
+
 Trigger state lives with the strip's low-gain channel: the high-gain channel's result (its rise flag, s and saturation) is passed on one cycle to the low-gain channel of the same strip, which updates the strip's state and makes the hit. The hit enters the lane's 4-entry FIFO exactly 20 cycles after the low-gain sample was taken at the pins; the lane pads its pipeline to that number.
 
 Calibration
@@ -296,6 +298,8 @@ Clocks and resets
 
 The crossings are the port's request and acknowledge (two-flop ``sync_cell`` synchronizers), the captured address, data and direction (held stable while the request is up, qualified by the synchronized request), the read data (held stable while the core's acknowledge is up, qualified by the synchronized acknowledge), and the resets. The core reset is brought into the ``cfg_clk`` domain by a ``reset_sync`` (asserted at once, released after two ``cfg_clk`` edges); while the port sees it, ``reg_ack`` cannot rise and the acknowledge synchronizer is held clear.
 
+The calibrator, the hit arbiter, the lanes' hit FIFOs and the command and bus registers of ``reg_bridge`` take a second copy of the core reset (``clocked_reset``: two flip-flops behind the core reset's synchronizer), which is asserted at the second or third ``core_clk`` edge after the core reset and released two edges after it. These flip-flops drive the enable, write and address pins of ``cal_ram`` and the register bus into the calibrator, so those pins change only at ``core_clk`` edges and a ``cal_ram`` write already on the bus is performed whole or not at all. The other SRAMs need no such reset, because the warm-up masks what the history RAMs hold and the event RAMs are emptied. An assertion in the ``cal_ram`` wrapper fails a simulation in which its enable, write or address changes while ``core_clk`` is low.
+
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -376,7 +380,7 @@ The content follows the netlist's most used logic cells (a22oi, inv, a221oi, buf
 RTL freeze
 ----------
 
-The RTL was frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit, and release 1.0 was built from it. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze), and the lane band with it. Release 1.3 changes no RTL. It builds release 1.2's RTL through the whole flow with the design rules and spare cells above.
+The RTL was frozen at commit 73d962f, which gave the sorters their one-hot select for the matrix's stage limit, and release 1.0 was built from it. A later change to ``rtl/`` needs a reason from a report, a review finding or a failing test, and continuous integration runs coverage beside the bench and the mutants. The outline was fixed at the freeze, as the floorplan description derives it (BRANDER-SEM floorplan, Outline at the RTL freeze), and the lane band with it. Release 1.3 changed no RTL and built release 1.2's through the whole flow with the design rules and spare cells above. Release 1.4 changes the RTL once, at commit 9d476fa, and is built from synthesis by the same flow.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +394,6 @@ The RTL was frozen at commit 73d962f, which gave the sorters their one-hot selec
    * - 48bc0de (release 1.2)
      - ``sample_input`` flags a sample whose slot is not the previous slot plus 1, modulo 16, and ``reg_bridge`` counts the flags in the status counter ``SLOT_SLIPS`` at 0x014. ``ID`` reads 0x42530002. 33 flip-flops more at synthesis. Release 1.2 is release 1.1's routed layout with this change made by a functional ECO (run 028).
      - The interface required a counting ``sample_slot`` and the block did not check it. A slipped slot sequence sends every sample to the wrong channel, and nothing at the ports showed it until a core reset (review R6).
+   * - 9d476fa (release 1.4)
+     - Each lane keeps the ``SHAPE`` and ``POLE_ZERO`` values from before the last write, and a flag per stage selects the set of each sample. ``reg_bridge`` applies a ``SAT_CODE`` write three edges late. ``clocked_reset`` gives the calibrator, the arbiter, the lane FIFOs and the register bus a copy of the core reset asserted at ``core_clk`` edges. 451 flip-flops more at synthesis, 432 of them in the lanes.
+     - A lane register write reached samples taken before it (review R20), and the core reset's assertion could change ``cal_ram``'s pins between clock edges and write another word (review R21).
