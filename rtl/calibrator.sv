@@ -83,7 +83,10 @@ module calibrator (
   logic [7:0]  ram_addr;
   logic [31:0] ram_data;
 
-  assign ram_enable = grant_valid || port_valid_q;
+  // The reset takes the enable low by a timed path at the edge at which it is
+  // asserted. The clears that it starts reach the address and the grant only
+  // later in that cycle, when the enable is already low.
+  assign ram_enable = (grant_valid || port_valid_q) && rst_n;
   assign ram_addr   = port_valid_q ? port_addr_q
                                    : {bank_q, grant_lane, grant_hit[20:18], grant_hit[21]};
 
