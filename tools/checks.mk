@@ -71,3 +71,12 @@ eqcheck: $(CHECKS)/layout.v
 
 # the tool-neutral name that CI calls
 equivalence: eqcheck
+
+# the clocked reset's paths to cal_ram's pins, with and without the clear
+# pins' arcs; a report, not a check
+.PHONY: reset_paths
+reset_paths: $(CHECKS)/layout.id $(SDC_FILE) scripts/reset_paths.tcl scripts/load_layout.tcl flow/layer_rc.tcl $(CORNER_SPEFS)
+	$(CHECK_ENV) $(call CORNER_SPEF,slow) CHECK_LIBS="$(SLOW_LIBS)" CHECK_OUT=$(CHECKS)/reset_paths \
+	  $(LAYPNR) -no_splash -threads $(CHECK_THREADS) -exit scripts/reset_paths.tcl > $(CHECKS)/reset_paths.log 2>&1 \
+	  || (tail -20 $(CHECKS)/reset_paths.log; false)
+	grep -E '^(clear arcs|u_calibrator|No paths)' $(CHECKS)/reset_paths.log
