@@ -207,7 +207,7 @@ The fanout of a register bit is the number of pins that it drives through buffer
 
 .. begin duplicates report
 
-Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 056's routed layout.
+Written by the duplicates report (``scripts/duplicates_report.py``, ``make duplicates``) from run 060's routed layout.
 
 .. list-table:: Registers duplicated for fanout
    :header-rows: 1
@@ -229,23 +229,23 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
    * - ``u_builder_back.sum_q``
      - 1
      - 400
-     - 17 to 33
+     - 17 to 32
      - 8 to 16
-     - 25 to 49
+     - 25 to 48
      - single ``sum_q``: ``u_builder_front.sum_q[124]`` to ``u_sorter_front.beats_q[71]``, 83.2% of the period, at global route, run 025, 1.342 ns
    * - ``u_builder_front.second_half_q``
      - 8
      - 1
      - 3
-     - 52, 52, 52, 52, 52, 54, 52, 52
-     - 421
+     - 52, 52, 52, 52, 52, 52, 52, 52
+     - 419
      - ``u_matrix.second_half_q`` to ``u_matrix.test_half[0].rows_q[126]``, after placement, run 003, -0.051 ns
    * - ``u_builder_front.sum_q``
      - 1
      - 400
-     - 17 to 33
+     - 17 to 32
      - 8 to 16
-     - 25 to 49
+     - 25 to 48
      - single ``sum_q``: ``u_builder_front.sum_q[124]`` to ``u_sorter_front.beats_q[71]``, 83.2% of the period, at global route, run 025, 1.342 ns
 
 .. list-table:: Single registers in place of copies, as built
@@ -258,28 +258,28 @@ Written by the duplicates report (``scripts/duplicates_report.py``, ``make dupli
      - placed path that settled it
    * - ``u_reg_bridge.cfg_write_q``
      - 1
-     - 19
-     - load_slew 2, rebuffer 5, synthesis 1
+     - 18
+     - load_slew 3, rebuffer 2, synthesis 1
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_read_q``
      - 1
-     - 7
-     - load_slew 1
+     - 5
+     - none
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_addr_q``
      - 12
-     - 2 to 31
-     - load_slew 13, max_length 4, rebuffer 31, synthesis 4
+     - 3 to 26
+     - hold 1, load_slew 27, max_length 4, rebuffer 11, synthesis 2
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_reg_bridge.cfg_wdata_q``
      - 32
-     - 1 to 36
-     - fanout 3, load_slew 71, max_length 27, rebuffer 71, synthesis 20
+     - 1 to 37
+     - fanout 1, hold 2, load_slew 95, max_length 36, rebuffer 70, remap 1, synthesis 20
      - ``u_reg_bridge.cfg_wdata_q[4]`` to ``lane[3].u_lane.rise_flat_q[3]``, 78.9% of the period, after placement, run 025, 1.687 ns
    * - ``u_sample_input.slot_q``
      - 4
-     - 11 to 22
-     - load_slew 11, max_length 6, rebuffer 18, synthesis 3
+     - 13 to 46
+     - load_slew 13, max_length 6, rebuffer 22, synthesis 3
      - ``u_sample_input.slot_q[3]`` to ``lane[6].u_lane.m_ring[0][0]``, 67.9% of the period, after placement, run 025, 2.568 ns
 
 .. end duplicates report
@@ -298,7 +298,7 @@ Clocks and resets
 
 The crossings are the port's request and acknowledge (two-flop ``sync_cell`` synchronizers), the captured address, data and direction (held stable while the request is up, qualified by the synchronized request), the read data (held stable while the core's acknowledge is up, qualified by the synchronized acknowledge), and the resets. The core reset is brought into the ``cfg_clk`` domain by a ``reset_sync`` (asserted at once, released after two ``cfg_clk`` edges); while the port sees it, ``reg_ack`` cannot rise and the acknowledge synchronizer is held clear.
 
-The calibrator, the hit arbiter, the lanes' hit FIFOs and the command and bus registers of ``reg_bridge`` take a second copy of the core reset (``clocked_reset``: two flip-flops behind the core reset's synchronizer), which is asserted at the second or third ``core_clk`` edge after the core reset and released two edges after it. These flip-flops drive the enable, write and address pins of ``cal_ram`` and the register bus into the calibrator, so those pins change only at ``core_clk`` edges and a ``cal_ram`` write already on the bus is performed whole or not at all. The other SRAMs need no such reset, because the warm-up masks what the history RAMs hold and the event RAMs are emptied. An assertion in the ``cal_ram`` wrapper fails a simulation in which its enable, write or address changes while ``core_clk`` is low.
+The calibrator, the hit arbiter, the lanes' hit FIFOs and the command and bus registers of ``reg_bridge`` take a second copy of the core reset (``clocked_reset``: two flip-flops behind the core reset's synchronizer), which is asserted at the second or third ``core_clk`` edge after the core reset and released two edges after it. These flip-flops drive the enable, write and address pins of ``cal_ram`` and the register bus into the calibrator, so those pins change only at ``core_clk`` edges and a ``cal_ram`` write already on the bus is performed whole or not at all. Sign-off does not time paths through clear pins. With them timed (``make reset_paths``), the reset's clears reach the address up to 2.57 ns after the macro's setup time at the next edge (run 060, slow corner), so the clocked reset also takes the enable low by a data path that sign-off times (+1.549 ns), and the macro stays idle while the address settles. The clears also reach the enable's other input late (1.21 ns after setup), where the low reset holds the enable low. The other SRAMs need no such reset, because the warm-up masks what the history RAMs hold and the event RAMs are emptied. An assertion in the ``cal_ram`` wrapper fails a simulation in which its enable, write or address changes while ``core_clk`` is low.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~

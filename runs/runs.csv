@@ -59,3 +59,6 @@ run,date,commit,stage reached,cells,area_um2,WNS_ns,TNS_ns,hold_ns,overflow,drc,
 055,2026-12-23,5c08d56 with two routing blockages (second checkout),route,180736,3373970,0.050,0.000,0.152,10,0,run 054 with the event RAMs' partly covered gcell strips closed to Metal2 and Metal4: the two upright edges left the report and 10 tracks stood on other edges; not taken; flow's terms
 056,2026-12-23,5c08d56,sign-off,181065,3366648,0.391,0.000,0.150,7,0,release 1.3 run: make signoff from a clean clone; final DEF equal to run 054's; SIGNOFF PASS (28 passed) with the die_area_um2 goal; project checks passed (stage 82.4%; spares 104 groups 0.98% 176.9 um; scan shift 1691 cycles; floorplan 66.8%/66.3%); IR 0.727%; power 217.6 mW; sample bus +1.940 ns; views read back (timing within 3.9 ps); abstract equal to release 1.2's with 1515 antenna lines differing; make extra_drc passed on its GDS (862 rules, 8011 s); sign-off WNS and hold
 057,2026-12-23,496e46c with the east event RAM 1.92 um west (second checkout),global route,,,,,,16,,after the release run on 4 threads: the east event RAM's side on a gcell edge; its upright edge left the report and 16 tracks stood on other edges (matrix and calibrator column); not taken
+058,2026-12-23,9d476fa before one expression was named (second checkout),sign-off,183041,3431087,0.437,0.000,0.149,18,0,trial of the RTL that takes SHAPE and POLE_ZERO at each strip's restart and resets cal_ram's drivers at clock edges; release 1.3's bench; SIGNOFF PASS (28 passed) and the project's checks passed (stage 81.3%); mutant check left lane 0's rise_flat_earlier_q[0] surviving until the rise_flat sweep moved to lane 0 with DELAY 5; with clear arcs timed the clocked reset reached cal_ram's A_MEN 0.37 ns and A_ADDR 1.01 ns past setup; sign-off WNS and hold
+059,2026-12-23,d6e9422,route,,,,,,18,0,release run of d6e9422 (fresh clone) stopped in the sign-off once the clear-arc paths of run 058 called for the enable gate; final DEF equal to run 058's (MD5 8e6cecc4...)
+060,2026-12-23,d600e7c,sign-off,184208,3432183,0.592,0.000,0.149,26,0,release 1.4 run: make signoff from a clean clone; SIGNOFF PASS (28 passed) with the die_area_um2 goal; project checks passed (stage 81.9%; spares 104 groups 0.96% 177.5 um; scan shift 1715 cycles; floorplan 67.7%/67.2%); IR 0.677%; power 219.8 mW; sample bus +1.730 ns; enable gate +1.549 ns; address through clear arcs 2.57 ns past setup (make reset_paths); sign-off WNS and hold
