@@ -3,12 +3,12 @@ BRANDER-SEM floorplan
 
 The block is a rectangle 1.6 times as wide as it is tall, sized for 66% utilization by its standard cells and eleven SRAMs. Data enters from the ADC array on the south edge and leaves for the readout serializer on the north edge, and the layout follows that flow in four bands: the history RAMs of lanes 0 to 3, the lanes, the history RAMs of lanes 4 to 7, and the back end with the calibration and event RAMs. ``flow/floorplan.py`` takes the outline fixed at the RTL freeze and the lane band's height fixed at release 1.0's, derives every other size below from the synthesized netlist and the kit's LEF files on each run, and writes the outline, the macro places, the placement blockages, the placement fences and the pins. Release 1.3 builds release 1.2's RTL through the whole flow from synthesis, as a new base for later changes. The figures on this page are those of run 056 in ``runs/``, release 1.3's release run from commit 5c08d56, except where another run is named. Its final DEF is that of run 054, the same files built in a second checkout. Runs 040 and 046, release 1.3's earlier release runs from commits 465350a and 583b2d7, have the same synthesized netlist, outline, macro places, fences, pins and spare grid. Run 046 placed and routed every cell inside the block again, with the flow's extraction, power grid, estimates before routing and global routing as runs 041 to 045 changed them, and run 056 again, with the power grid's via stacks thinned, keep-outs beside the event RAMs, the SRAMs' tie cells in front of their pins, a ``cfg_clk`` port buffer and no repair at global route (runs 050 to 055; Power grid, Channels and keep-outs, Routing, Clock tree). Release 1.2 was a functional ECO on release 1.1's layout (Release 1.2, below), and release 1.0's layout was that of run 022, which its release run 024 rebuilt byte for byte. Coordinates are in the core, whose origin lies at (10.08, 11.34) um in the die.
 
-The README's picture shows run 056's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
+Release 1.4 (run 060) keeps this floorplan and flow with 451 flip-flops more in the lanes and the register bridge. Its figures are given where they differ in kind, and the other figures on this page are release 1.3's (run 056), measured the same way. The README's picture shows run 060's cells by unit. Units of fewer than 500 cells (the hit arbiter, sample input, time counter and register port) are also marked by squares a few pixels wide, since their cells alone would not show at its size. The picture below shows the same run's wires.
 
 .. image:: layout_routed.png
    :width: 640
 
-Routing of run 056 (release 1.3) by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer, and the buses between the lanes and the back end cross row B in its corridor. Each layer's mean share over the lane band and over the back end is given under Routing, below.
+Routing of run 060 (release 1.4) by layer, as the share of each layer's tracks that signal wires take in every 10 um square, drawn from the routed DEF by ``scripts/pictures.py`` (``make pictures``). The back end is the most crowded on every layer, and the buses between the lanes and the back end cross row B in its corridor. Each layer's mean share over the lane band and over the back end is given under Routing, below.
 
 Outline
 -------
@@ -762,7 +762,7 @@ Run 040's 167 tracks stood where the sorted lists enter the pair assigner. The a
 
 Since run 044 the flow builds with estimates before routing that foretell the extraction (Margins). The repairs before routing then mend the builders' stages into the matrix, whose buses enter the matrix along the rows from west and east, and with timing the global router gave those nets the straight route and piled them up at the matrix's edges (139 tracks at the first route). Since run 045 it routes without timing (``-critical_nets_percentage 0``, ``GLOBAL_ROUTE_ARGS``), since the repair after routing works on the routed wires' extraction in any case. Run 046's global route ended with 89 tracks over the reserves at the first route and with 140 after the global route's repair, which added about 3,600 cells for what the repair after routing does in any case, so the flow now skips it (``SKIP_INCREMENTAL_REPAIR``, run 049).
 
-Every horizontal edge over the reserves in run 046 lay under a TopMetal1 strap, where the power grid's via stacks stood at every rail of the strap's net. With one stack in four (Power grid) the matrix had none left (run 051), and with the keep-outs beside the event RAMs' inner sides and the SRAMs' tie cells in front of their pins (Channels and keep-outs) run 056's global route ends with 7 tracks over the reserves on 7 gcell edges, one track each (2 on Metal2, 2 on Metal3, 2 on Metal4 and 1 on Metal5), at five places. Two are the upright edges into the gcells that each event RAM's inner side cuts, which keep 4.64 um (west RAM) and 1.92 um (east RAM) of their upright tracks, two lie under the east RAM's corner on the layers along the rows, and one in the calibrator's column. 2.2% of the die is above what detailed routing can fill (run 046: 1.2%), and detailed routing left no marker. The rest is open (runs 050 to 055 and 057): closing the two cut gcells to Metal2 and Metal4 moved their wires to the next edges, a keep-out of 45 or 60 um moved the overflow into the matrix, by one track an edge, and so did moving the east event RAM 1.92 um west onto a gcell edge (run 057).
+Every horizontal edge over the reserves in run 046 lay under a TopMetal1 strap, where the power grid's via stacks stood at every rail of the strap's net. With one stack in four (Power grid) the matrix had none left (run 051), and with the keep-outs beside the event RAMs' inner sides and the SRAMs' tie cells in front of their pins (Channels and keep-outs) run 056's global route ends with 7 tracks over the reserves on 7 gcell edges, one track each (2 on Metal2, 2 on Metal3, 2 on Metal4 and 1 on Metal5), at five places. Two are the upright edges into the gcells that each event RAM's inner side cuts, which keep 4.64 um (west RAM) and 1.92 um (east RAM) of their upright tracks, two lie under the east RAM's corner on the layers along the rows, and one in the calibrator's column. 2.2% of the die is above what detailed routing can fill (run 046: 1.2%), and detailed routing left no marker. The rest is open (runs 050 to 055 and 057): closing the two cut gcells to Metal2 and Metal4 moved their wires to the next edges, a keep-out of 45 or 60 um moved the overflow into the matrix, by one track an edge, and so did moving the east event RAM 1.92 um west onto a gcell edge (run 057). Run 060, with the new cells of release 1.4, ends with 26 tracks on 25 gcell edges, one or two on each edge of a column at x 1,930 to 1,951 um from y 1,433 to 1,735 um in the match matrix and the rest at the event RAMs' inner corners, with 3.9% of the die above what detailed routing can fill. No run has tried to remove them.
 
 .. list-table::
    :header-rows: 1
@@ -772,26 +772,36 @@ Every horizontal edge over the reserves in run 046 lay under a TopMetal1 strap, 
      - run 029, back end
      - run 056, lane band
      - run 056, back end
+     - run 060, lane band
+     - run 060, back end
    * - Metal2
      - 17.1%
      - 24.3%
      - 18.6%
      - 22.1%
+     - 19.1%
+     - 23.3%
    * - Metal3
      - 18.6%
      - 40.2%
      - 21.6%
      - 38.1%
+     - 21.6%
+     - 40.2%
    * - Metal4
      - 13.7%
      - 32.3%
      - 10.7%
      - 32.4%
+     - 11.3%
+     - 35.8%
    * - Metal5
      - 13.1%
      - 37.2%
      - 13.0%
      - 37.7%
+     - 12.8%
+     - 40.9%
 
 The back end holds the same wires as in release 1.2, so its mean use changed little, and what changed is where its cells stand. Over the whole die Metal2 to Metal5 carry 16.5, 24.4, 18.9 and 21.3% of their tracks. In row B's corridor, which every bus between the lane band and the back end crosses, Metal4 carries 51.7% and Metal2 20.4%, while Metal3 and Metal5, which run along the rows, carry 4.5 and 3.8%. The shares are those of the routed pictures of run 056 (``make pictures``). Run 029's are release 1.2's, whose routing is release 1.1's (run 027) with the ECO's few wires.
 
