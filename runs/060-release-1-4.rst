@@ -88,7 +88,7 @@ The other 17 sign-off groups passed as well; the excerpt keeps the slowest. The 
 Setup and hold
 --------------
 
-The worst setup path at the slow corner runs in the pair assigner's divider, from ``u_assigner.divide2_q[90]`` to ``word_q[82]`` (+0.592 ns). Hold at the fast corner is +0.149 ns, on a scan connection from ``u_assigner.back_upper_q[218]`` into the collector's ``entry[54].energy_q[6]``. The worst data slew is 0.807 ns at the slow corner. In the ``shift`` mode setup is +3.911 ns at the slow corner. The 870 flip-flops on the clocked reset meet recovery by +2.184 ns at the slow corner. The sample bus has +1.730 ns on ``sample_data[10]``, ``sample_slot`` +2.356 ns, ``time_sync`` +2.702 ns and ``event_ready`` +0.654 ns. In the flow's terms the repair after routing ended at +0.208 ns.
+The worst setup path at the slow corner runs in the pair assigner's divider, from ``u_assigner.divide2_q[90]`` to ``word_q[82]`` (+0.592 ns). Hold at the fast corner is +0.149 ns, on a scan connection from ``u_assigner.back_upper_q[218]`` into the collector's ``entry[54].energy_q[6]``. The worst data slew is 0.807 ns at the slow corner. Power on the workload is 219.8 mW at the typical corner over 220.9 us of simulation, where run 058 took 241.5 us with release 1.3's bench, since the case's register writes are now made back to back. In the ``shift`` mode the worst data setup is +4.528 ns at the slow corner, into ``u_reg_bridge.cmd_addr_q[1]``, and the core reset's recovery at its synchronizers +3.911 ns, as in the ``func`` mode. The 870 flip-flops on the clocked reset meet recovery by +2.184 ns at the slow corner. The sample bus has +1.730 ns on ``sample_data[10]``, ``sample_slot`` +2.356 ns, ``time_sync`` +2.702 ns and ``event_ready`` +0.654 ns. In the flow's terms the repair after routing ended at +0.208 ns.
 
 The clocked reset at cal_ram
 ----------------------------
